@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan.  A second reading of the
+plan and the requirements found four more cases (C1 to C4), and nothing was
+run for it.  Each finding below has its failing case, its severity, the fix
+that was made in the plan or the specification, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 1-PRB DMRS user with taps every 8 samples and one path at delay 0
+       gets tap estimates of 1.00 to 0.83 and a residual 16.2 dB above the
+       reference signal, because the scaled correlation is not a
+       least-squares fit when the taps are not orthogonal.
+     - high
+     - Taps lie on the orthogonal grid 2048 / S at an integer step inside the
+       user's window, with fewer taps in a narrow window (specification,
+       Tap grid).  Partial overlap is processed and flagged.
+     - Model check of cancellation to the quantization floor at 1, 2, 3, 8
+       and 100 PRBs; bench runs dmrs_sizes and workload against the model.
+   * - R2
+     - An SRS user with m_SRS = 4 has 24 subcarriers, but a PRB rule gives a
+       Zadoff-Chu sequence with N_ZC = 47, so every SRS user is correlated
+       with the wrong sequence.
+     - high
+     - The length M is chosen by kind (12 N_PRB for DMRS, 6 m_SRS for SRS),
+       and the table, N_ZC and hopping follow M (specification,
+       Reference-signal sequences).
+     - Model check of the regenerated phases against an independent
+       floating-point generator for SRS at m_SRS 4, 12, 16, 96 and DMRS at
+       1, 2, 3, 6, 100 PRBs; bench run srs.
+   * - R3
+     - Four macro columns took 133 of 181 um and left a 30 um west region at
+       74% density for 45,000 cells, while the channels were at 15%.
+     - high
+     - Two full-height logic channels, each facing two columns, with the tap
+       lanes split between them and each width derived from its own cells.
+     - Floorplan check in CI (per-channel starting density); density and
+       congestion maps of the first placement in runs/.
+   * - R4
+     - Registering every pin of ten macros at the macro end costs 5,220
+       flops, and 50 ps of SRAM hold at FF needs about five buffers an input
+       net, neither of which was budgeted.
+     - high
+     - One write-data and one read-select register a column, counted in the
+       size table and the channel widths, with room for hold buffers.
+     - Cell count by unit at the first synthesis and the hold-buffer count of
+       the first routed run, in runs/.
+   * - R5
+     - Clock gates closed during reset keep the synchronous reset from the
+       flops behind them, which leave reset unknown or stale.
+     - high
+     - The logic reset is ORed into every gate enable, and each minimum reset
+       length covers the synchronizer and two running edges.
+     - Four-state reset simulation with no control output unknown after
+       reset; bench resets at minimum length from a random start state.
+   * - R6
+     - A ready flop with a synchronous reset accepts a beat on the reset edge
+       while the logic behind it resets, so a beat or a descriptor is lost.
+     - medium
+     - Superseded by C4.  The port reset clears ready, valid and acknowledge
+       one edge before the logic reset, so an accepted transfer is always
+       completed.
+     - Bench reset runs in mid-stream and mid-transfer, with an access in the
+       first cycle after reset.
+   * - R7
+     - Playing the whole DMRS, SRS, DMRS chain costs 921,600 busy cycles, far
+       over the bench's 40 s with gate simulation and mutants repeating it.
+     - medium
+     - The workload measures one full-window symbol, and the locked goal
+       derives the chain's turnaround from it.
+     - Bench workload figures; the chain test outside sign-off (make chain)
+       measures every turnaround directly.
+   * - R8
+     - At 60 mW of logic in 0.0105 mm2 a 50 um bump column drops about 3.0%,
+       over the 2.5% limit.
+     - medium
+     - Logic spread over two channels, and the strap pitch set from a drop
+       estimate per bump column.
+     - Sign-off ir check with the bump feed points.
+   * - R9
+     - The kit update banned AO33 and OA33 but left AO333 and OA333, so one
+       reading of "3x3" leaves banned instances.
+     - medium
+     - Both families and their inverting forms are banned, read from the cell
+       lists that the release script writes.
+     - The ECO's banned-instance check, seen to fail on the frozen netlist.
+   * - R10
+     - A 181.4 x 254.0 um core with a 1 um margin gives a 1:1.396 die.
+     - low
+     - The die is set at exactly 1:1.4 and the core derived inside it.
+     - Floorplan check in CI.
+   * - C1
+     - Eight SRS users with m_SRS = 96 and shifts n = 0 to 7: a shift spacing
+       of 144 n grid steps instead of 72 n puts users 0 and 4 on identical
+       taps, so one is subtracted twice and the other stays.
+     - high
+     - The SRS shift is 2 pi n / 8 a comb subcarrier, which is M / 8 grid
+       steps a position, and windows are M / 8 steps a position.
+     - Model check of eight SRS users at m_SRS = 96 against sequences built
+       independently from TS 36.211.
+   * - C2
+     - DMRS users with n_cs = 0 and 6 on 100 PRBs: applying the cyclic shift
+       both in the sequence and as the window start makes both users fit the
+       first user's channel.
+     - high
+     - The shift is applied once, in the regenerated sequence, and tap
+       delays count from the user's own shifted sequence.
+     - Model check of two users at n_cs 0 and 6 with independent sequences;
+       bench run workload.
+   * - C3
+     - Nothing said when a symbol's set of descriptors closes, so a late
+       descriptor could wait 10 ms for its slot to recur, or a symbol without
+       users could wait forever.
+     - high
+     - The set closes at the symbol's first beat, later descriptors are
+       accepted, discarded and flagged by key distance modulo 40, and an
+       empty set passes through.
+     - Bench run collisions and passthrough.
+   * - C4
+     - An asynchronously asserted reset ANDed into ready and valid outputs
+       changes them at an arbitrary time inside the neighbours' setup window.
+     - high
+     - Assertion and release of each reset are both synchronized; ports are
+       cleared one edge before the logic behind them and released one edge
+       after it.
+     - Bench reset runs; the crossings check of sign-off on the reset
+       synchronizers.
+
+The review also asked the specification to settle two points.  The outcome of
+a core reset just after the core acknowledged a register write is given in
+the interface document, section Resets.  The user table holds 8 entries in
+processing and 8 in setup at the limiting turnaround, and entries are released
+when their symbol's processing ends (specification, User table and
+descriptors).

@@ -1,0 +1,378 @@
+Dibba-RSC specification
+=======================
+
+Dibba-RSC removes the LTE uplink reference signals from the 15 kHz resource
+grid of eight receive antennas, so that the NR receiver of a shared carrier
+sees the shared PRBs without LTE DMRS and SRS.  For each LTE reference symbol
+it regenerates the sequence of every scheduled LTE user, fits that user's
+channel on each antenna as a set of least-squares delay taps, and subtracts
+the reconstruction from the grid.  The block is one flat level,
+``dibba_rsc``, on ASAP7 at 1,105.92 MHz with eleven fakeram7_256x256 macros.
+
+This document is the plan and the specification.  The ports, the register
+map and the collision rules are given in the interface document.  The
+statement of work is the requirements document, and its targets stand as
+written.
+
+Processing
+----------
+
+A reference symbol holds 1,200 subcarriers (100 PRBs) on each of 8 antennas,
+9,600 RE-antennas in all.  It is received on the ingest stream, stored in
+one bank of a ping-pong symbol buffer, processed antenna by antenna, and
+sent on the egress stream in the order in which it arrived.  The next
+symbol is received into the other bank while one is processed.
+
+Up to 8 users are active in one symbol.  They occupy user slots 0 to 7, and
+user slot u holds up to 8 delay taps, so that the tap window has 64 taps.
+Each antenna is processed in three steps.
+
+1. Estimation pass.  For every subcarrier k of user u, each tap t of the user
+   accumulates y[k] conj(b(u,t,m)), where m is the user's sequence index at k
+   and b is the tap's basis value defined below.
+2. Windowing.  Each accumulated tap is scaled by 1/M(u), where M(u) is the
+   user's sequence length, rounded to the RE format, and cleared when its
+   power is below the noise threshold.  The taps of each user are written to
+   the profile macro as one 256-bit word.
+3. Reconstruction pass.  For every subcarrier, r[k] is the sum of
+   h(u,t) b(u,t,m) over every tap of every user that occupies k, and the
+   cleaned value y[k] - r[k] is sent on the egress stream.
+
+A subcarrier that no active user occupies is passed through unchanged, and
+takes one cycle in each pass.  A subcarrier that at least one user occupies
+takes exactly ceil(64 / LANES) cycles in each pass, whatever the number of
+users and taps.
+
+Reference-signal sequences
+--------------------------
+
+The block regenerates the uplink reference signal sequence of TS 36.211
+clause 5.5.1 for each user slot.  The descriptor gives the kind of symbol, the
+allocation and the cyclic shift.  The cell settings give the cell identity
+and the hopping mode.
+
+Sequence length
+    The length M is that of the reference signal, by kind.  For DMRS (TS 36.211
+    clause 5.5.2.1) M = 12 N_PRB.  For SRS (clause 5.5.3.1) M = m_SRS 12 / K_TC
+    with K_TC = 2, so M = 6 m_SRS.  The descriptor carries m_SRS / 4, so an SRS
+    user has M = 24 n4.  The table, N_ZC and hopping are chosen from M, never
+    from the PRB count.
+
+Subcarriers
+    A DMRS user occupies subcarriers k = k0 + m, with k0 = 12 first_prb.  An
+    SRS user occupies every second subcarrier, k = k0 + 2m with
+    k0 = 12 first_prb + k_TC.  In both cases m = 0 to M - 1 is the sequence
+    index.  The comb spacing K is 1 for DMRS and 2 for SRS, and the span of
+    the user's subcarriers is S = K M.
+
+Base sequence
+    For M = 12 and M = 24 the base sequence is exp(j phi(m) pi / 4), with phi
+    from TS 36.211 Table 5.5.1.2-1 and Table 5.5.1.2-2 at row u.  For M of 36
+    and more it is the Zadoff-Chu sequence of clause 5.5.1.1,
+    x_q(n) = exp(-j pi q n (n + 1) / N_ZC) with n = m mod N_ZC, where N_ZC is
+    the largest prime below M, q = floor(qbar + 1/2) + v (-1)^floor(2 qbar)
+    and qbar = N_ZC (u + 1) / 31.
+
+Group and sequence hopping
+    The group number is u = (f_gh + f_ss) mod 30 (clause 5.5.1.3).  With group
+    hopping enabled, f_gh = (sum over i = 0 to 7 of c(8 ns + i) 2^i) mod 30,
+    with the pseudo-random sequence c of clause 7.2 initialized with
+    c_init = floor(N_ID / 30).  Otherwise f_gh = 0.  For DMRS
+    f_ss = (N_ID + delta_ss) mod 30, and for SRS f_ss = N_ID mod 30.  The
+    sequence number v is c(ns) when sequence hopping is enabled, group
+    hopping is disabled and M is 72 or more, with c_init =
+    floor(N_ID / 30) 32 + ((N_ID + delta_ss) mod 30) (clause 5.5.1.4).
+    Otherwise v = 0.  The slot ns is the one that ``in_symbol`` carries.
+
+Pseudo-random sequence
+    c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2, with x1(0) = 1 and x1(i) = 0
+    for i = 1 to 30, x1(n + 31) = (x1(n + 3) + x1(n)) mod 2,
+    x2(n + 31) = (x2(n + 3) + x2(n + 2) + x2(n + 1) + x2(n)) mod 2, and the
+    first 31 values of x2 the bits of c_init, least significant first.
+
+Cyclic shift
+    The regenerated sequence is x(m) = exp(j alpha m) rbar(m), with
+    alpha = 2 pi n_cs / 12 for DMRS (clause 5.5.2.1.1) and
+    alpha = 2 pi n_cs / 8 for SRS (clause 5.5.3.1).  The controller computes
+    n_cs for DMRS from its own parameters and sends it in the descriptor.  The
+    shift is applied here and only here.  The tap delays below are measured
+    from the user's own shifted sequence, so no unit applies the shift a
+    second time.
+
+Tap grid
+--------
+
+The scaled correlation is a least-squares fit only when the taps of one user
+are orthogonal over its subcarriers.  The taps of user u therefore lie on
+the grid of 2048 / S samples, at an integer step s.  Tap t has the delay
+d(t) = t s 2048 / S samples, for t = 0 to n_taps - 1, so its basis is
+
+    b(u,t,m) = x(m) exp(-j 2 pi m t s / M).
+
+Over the user's M subcarriers two taps t and t' are orthogonal when
+(t - t') s is not a multiple of M, which holds because (n_taps - 1) s < M.
+
+The window of a user is given in cyclic-shift positions by the descriptor
+field ``span``, which is the distance to the next co-scheduled user's shift.
+One position of DMRS is M / 12 grid steps, and one position of SRS is
+2 pi / 8 of phase per comb subcarrier, which is M / 8 grid steps.  The
+window is therefore W = span M / 12 grid steps for DMRS (span N_PRB), and
+W = span M / 8 for SRS (span 3 n4).  The user has n_taps = min(8, W) taps at
+the step s = floor(W / n_taps).  For example, a 1-PRB DMRS user with span 1
+has one tap, and a 100-PRB DMRS user with span 1 has 8 taps at a step of 12.
+
+Co-scheduled users on one allocation share one orthogonal grid, because
+their cyclic shifts are whole multiples of a position.  Users whose
+subcarrier sets intersect without being equal break the orthogonality.  The
+block processes them as described, so that their taps are no longer the
+least-squares fit, and sets STATUS.overlap for the symbol.
+
+Number formats
+--------------
+
+Every value is a two's complement integer unless it is called unsigned.
+round(x) is floor(x + 1/2).  sat16 limits a value to -32,768 to 32,767.
+An arithmetic shift right (>>>) rounds toward minus infinity.
+
+=================  ======================================================
+quantity           format
+=================  ======================================================
+RE, I and Q        16 bits each, I in bits 15:0 and Q in bits 31:16
+phase              24 bits unsigned, turns times 2^24, modulo 2^24
+Zadoff-Chu phase   32 bits unsigned, turns times 2^32, modulo 2^32
+twiddle            16 bits, amplitude 32,767
+accumulator        40 bits each for I and Q
+tap h              16 bits each for I and Q, in RE units
+=================  ======================================================
+
+Sequence phase
+    The phase psi(m) of x(m) is the sum of the base phase and the shift
+    phase, each kept by recursion over m with no multiplier.
+
+    - Tabulated base phase: phi(m) 2^21.
+    - Zadoff-Chu base phase: z(0) = 0, a(0) = D and, for each step,
+      z(n + 1) = z(n) - a(n) and a(n + 1) = a(n) + D, all modulo 2^32,
+      with D = round(2^32 q / N_ZC).  When n reaches N_ZC, z and a start
+      again from 0 and D.  The base phase is z >> 8.
+    - Shift phase: c(0) = 0 and c(m + 1) = c(m) + E modulo 2^24, with
+      E = round(2^24 n_cs / 12) for DMRS and E = n_cs 2^21 for SRS.
+
+Ramp
+    rho(0) = 0 and rho(m + 1) = rho(m) + G modulo 2^24, with
+    G = round(2^24 s / M).
+
+Tap phase and twiddle
+    The phase of tap t at index m is theta = psi(m) - t rho(m) modulo 2^24.
+    Its table index is i = ((theta + 2^13) >> 14) mod 1024, with quadrant
+    i[9:8] and offset j = i[7:0].  With C[n] = round(32767 cos(2 pi n / 1024))
+    for n = 0 to 256, the twiddle (b_I, b_Q) is (C[j], C[256-j]),
+    (-C[256-j], C[j]), (-C[j], -C[256-j]) or (C[256-j], -C[j]) in quadrants
+    0 to 3.
+
+Estimation
+    p_I = y_I b_I + y_Q b_Q and p_Q = y_Q b_I - y_I b_Q, each 33 bits.  Each
+    tap accumulates p >>> 4 in its 40-bit accumulators, which cannot
+    overflow over 1,200 subcarriers.
+
+Windowing
+    With R = round(2^24 / M), h = sat16((acc R + 2^34) >>> 35) for I and Q.
+    The tap is cleared when h_I^2 + h_Q^2, as an unsigned 31-bit value, is
+    below THRESHOLD, and taps at t >= n_taps are 0.  The profile word of one
+    user and antenna holds tap t in bits 32t+31 to 32t, with I in the low half.
+
+Reconstruction
+    For every tap of every user that occupies k, c_I = h_I b_I - h_Q b_Q and
+    c_Q = h_I b_Q + h_Q b_I.  The sums over the taps are exact.  Then
+    r = (sum + 2^14) >>> 15 and the cleaned RE is sat16(y - r) for I and Q.
+
+Because each product is truncated before it is summed and every sum is exact,
+the result does not depend on the order of the taps or on ``LANES``.
+
+User table and descriptors
+--------------------------
+
+The uplink controller sends one 48-bit descriptor for each user of a
+reference symbol.  The block keeps them in a 16-entry user table.
+
+==========  ==========  ===================================================
+bits        field       meaning
+==========  ==========  ===================================================
+4:0         slot        slot ns, 0 to 19
+5           kind        0 DMRS, 1 SRS
+12:6        size        DMRS N_PRB, 1 to 100; SRS n4 = m_SRS / 4, 1 to 24
+19:13       first_prb   first PRB of the allocation, 0 to 99
+20          comb        SRS k_TC, 0 or 1; ignored for DMRS
+24:21       cs          DMRS n_cs, 0 to 11; SRS n_cs, 0 to 7
+28:25       span        window in cyclic-shift positions; DMRS 1 to 12,
+                        SRS 1 to 8
+47:29       reserved    ignored
+==========  ==========  ===================================================
+
+A descriptor whose size, span or shift is out of range, or whose allocation
+ends beyond PRB 99 (first_prb + size > 100 for DMRS, first_prb + 4 n4 > 100
+for SRS), is accepted and discarded, and sets STATUS.invalid.
+
+A symbol is named by its key 2 ns + kind, 0 to 39, so that the DMRS of a slot
+comes before its SRS.  The set of users of a symbol closes when the symbol's
+first beat (``in_first``) is accepted.  At that beat the valid entries with
+the symbol's key are bound to the symbol, in ascending entry order, as user
+slots 0 upwards.  A descriptor is judged against the key of the last symbol
+whose first beat was accepted.  When (key - last key) mod 40 lies in 1 to 20
+it is for a future symbol and is written into the lowest free entry.
+Otherwise it is late, and it is accepted, discarded and sets STATUS.late.
+Until the first symbol after a reset every descriptor counts as future.  A
+descriptor that would be the ninth unbound entry with one key is discarded
+and sets STATUS.toomany.  A symbol with no entries passes through unchanged.
+
+Entries bound to a symbol are released in the cycle after the symbol's last
+cleaned RE leaves the tap array.  ``desc_ready`` is low while all 16 entries
+are in use.  At the limiting turnaround 8 entries are in processing and 8 in
+setup.
+
+Throughput and turnaround
+-------------------------
+
+================================  =============  ===============================================
+figure                            value          derivation
+================================  =============  ===============================================
+cycles in a subframe              1,105,920      1 ms at 1,105.92 MHz
+RE-antennas in a subframe         28,800         3 reference symbols x 9,600
+allowance                         38.4 cycles    1,105,920 / 28,800
+pass cycles at LANES = 4, 5, 6    32, 26, 22     2 ceil(64 / LANES) per RE-antenna
+symbol ends in a subframe         285.9, 785.9,  DMRS in symbols 3 and 10, SRS in symbol 13
+                                  1,000.0 us
+chain turnaround                  max(T, 2T - 214.0625, 3T - 500)   three symbols queue on one tap array
+largest T                         286.7 us       317,030 cycles, 33.02 cycles a RE-antenna
+================================  =============  ===============================================
+
+T is the time from a symbol's last ingest beat to its last egress beat with
+the tap array idle at its arrival and ``out_ready`` high.  At LANES = 4 the
+two passes take 307,200 cycles of a symbol at the full window, which leaves
+9,830 cycles for pass changes, windowing and pipeline fill.  Windowing of one
+antenna takes at most 400 cycles and each pass change at most 100 cycles.
+
+Sequence setup for a symbol (pseudo-random sequence, u, v, q, the recursion
+constants and the tap grid) starts at the symbol's first beat and ends within
+2,400 cycles, which is the time the symbol's own ingest takes at one beat a
+cycle.  It runs while the previous symbol is processed, into a second bank of
+slot parameters.  A descriptor that arrives before its symbol's first beat
+therefore never delays the symbol.
+
+Units
+-----
+
+============  ==============================  ==================================================
+unit          module                          function
+============  ==============================  ==================================================
+ingest        ``rsc_ingest``                  packs two beats into one 256-bit word and writes the free bank
+buffer        ``rsc_symbol_buffer``           10 SRAM wrappers in two banks of five, write and read paths
+regenerator   ``rsc_regen``                   slot setup, sequence and ramp recursions, sequence bundles
+tap array     ``rsc_tap_array``               LANES lanes, bundle and RE broadcast, sum across lanes
+tap lane      ``rsc_tap_lane``                twiddle table, complex multiplier, accumulators of its taps
+windowing     ``rsc_window``                  1/M scaling, noise threshold, profile macro
+egress        ``rsc_egress``                  packs four cleaned REs a beat, credits to the tap array
+sequencer     ``rsc_sequencer``               user table, registers, symbol schedule, pass control
+register port ``rsc_reg_port``                ``clk_reg`` side of the port and its handshake into ``clk_core``
+wrappers      ``rsc_sram_256x256``,           every macro, clock gate, synchronizer and reset synchronizer
+              ``rsc_clock_gate``, ``rsc_sync``,
+              ``rsc_reset_sync``
+============  ==============================  ==================================================
+
+Tap lanes
+~~~~~~~~~
+
+The 64 tap slots are numbered 8u + t.  Lane l serves the slots l + LANES j
+for j = 0 to ceil(64 / LANES) - 1 that are below 64, one a cycle in that
+order, and keeps their accumulators.  A slot whose user does not occupy the
+subcarrier contributes nothing, and a slot at t >= n_taps of its user holds
+zero.  During reconstruction each lane sums its own slots in a one-cycle
+accumulator loop, and the lane sums are added in a pipelined tree.  After
+windowing the accumulators hold the taps h.
+
+Memories
+~~~~~~~~
+
+Every macro is fakeram7_256x256, 256 words of 256 bits with one port.  A
+read returns the word after the rising edge at which ``ce_in`` is high and
+``we_in`` low.  The shipped simulation model ORs writes into the word, so
+the bench and gate simulation use a model that writes whole words.
+
+=============  ======  ===========================================================
+memory         macros  organization
+=============  ======  ===========================================================
+symbol buffer  10      bank b in macros b0 to b4; word w = 150 a + floor(k / 8) of
+                       antenna a in macro floor(w / 256) at row w mod 256; RE k in
+                       bits 32 (k mod 8) + 31 to 32 (k mod 8)
+profile        1       word 128 set + 8 entry + antenna; set is the symbol count
+                       modulo 2
+=============  ======  ===========================================================
+
+Each macro is accessed far below its rate.  In a pass the lanes need one word
+every 8 ceil(64 / LANES) cycles, and ingest writes one word every two beats.
+
+Clocks, resets and modes
+------------------------
+
+==============  ===========  =================  ===========================================
+clock           port         period             use
+==============  ===========  =================  ===========================================
+``clk_core``    clk_core     904.2 ps           all processing, both streams, descriptors
+``clk_reg``     clk_reg      4.0 ns             register port, asynchronous to ``clk_core``
+==============  ===========  =================  ===========================================
+
+==========  =================================  ==============================
+mode        clocks                             settings
+==========  =================================  ==============================
+``func``    as above                           test_mode = 0, scan_en = 0
+``shift``   both at 10 ns, timed together      test_mode = 1, scan_en = 1
+==========  =================================  ==============================
+
+Each reset input is active low and asynchronous to its clock.  Its assertion
+and its release are both synchronized in the reset synchronizer of its own
+domain, so that the ports' neighbours never see an output change at an
+arbitrary time.  The synchronizer gives two resets.  The port reset clears
+every ready, valid and acknowledge flop one edge before the logic reset
+clears the logic behind them, and it is released one edge after the logic
+reset.  A port therefore never accepts a transfer while the logic behind it
+is in reset, and a transfer accepted at the edge where its port reset takes
+effect is completed by logic that is not yet in reset.  Functional flops use
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+===========  ======================  =================================================
+event        clk_core domain         clk_reg domain
+===========  ======================  =================================================
+port reset   2 or 3 edges after the  2 or 3 edges after the reset input falls
+             reset input falls
+logic reset  one edge after that     one edge after that
+release      logic 3 or 4 edges      logic 3 or 4 edges after the input rises,
+             after the input rises,  port one edge later
+             port one edge later
+minimum      8 clk_core cycles       8 clk_reg cycles
+length
+===========  ======================  =================================================
+
+Clock gates stop the lanes, the accumulators, the regenerator and the write
+path while they are idle.  The logic reset is ORed into every gate's enable,
+because a gated flop with a synchronous reset would otherwise never see the
+edge that resets it.  The minimum length covers the synchronizer, the two
+reset stages and at least two running edges with the logic reset asserted.
+
+A core reset alone clears the user table, the registers, both banks' state
+and every pass in flight.  The symbol being received or sent is abandoned,
+and the streams start again with a first beat.  The register port keeps
+its request and repeats it when the core leaves reset.  A register reset
+alone clears the register port's side of the handshake.  The core finishes
+the access that it has already seen and then waits for the request to fall,
+so a write in flight when the register reset is asserted may or may not be
+done.  The outcomes of a core reset on an access in flight are given in the
+interface document.
+
+Test and scan
+-------------
+
+Scan uses mux-D flops (SDFH), swapped in after the floorplan and stitched by
+location after a first global placement into 8 chains, within 5% of each
+other in length, with a lockup latch where a chain passes from one clock to
+the other.  No chain ends on a synchronizer's first stage.  In ``shift`` mode
+both clocks run at 100 MHz and every clock gate is open, because its test
+enable follows ``test_mode`` or ``scan_en``.
