@@ -107,10 +107,12 @@ address          name       access  fields
 0x0003           THRESHOLD  RW      tap power threshold, unsigned
 0x0004           STATUS     W1C     bit 0 late, bit 1 invalid, bit 2 toomany,
                                     bit 3 overlap, bit 4 framing
-0x0005           SYMBOLS    RO      symbols processed since reset, modulo 2^32
+0x0005           SYMBOLS    RO      symbols processed since reset, empty ones too,
+                                    modulo 2^32
 0x0006           TABLE      RO      bits 15:0 entry valid, bits 31:16 entry bound
 0x0010 + e       ENTRY      RO      bits 28:0 descriptor bits 28:0 of entry e,
-                                    bit 31 valid
+                                    bit 31 valid; an entry that is not valid
+                                    reads 0
 0x1000 + 64 e    PROFILE    RO      tap t of entry e on antenna a, I in bits 15:0,
 + 8 a + t                           Q in bits 31:16
 ===============  =========  ======  ====================================================
@@ -161,7 +163,7 @@ Each reset input is active low and asynchronous.  Inside the block both its
 assertion and its release are synchronized to its own clock.  The minimum
 length is 8 cycles of the domain's clock.
 
-A port's ready, valid and acknowledge outputs fall at the second or third
+A port's ready, valid and acknowledge outputs fall at the fourth or fifth
 rising edge after the reset input falls, and the logic behind them is reset
 one edge later.  A transfer accepted at the edge where the output falls is
 completed.  After the input rises, the logic leaves reset at the third or

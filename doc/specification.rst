@@ -113,7 +113,10 @@ Over the user's M subcarriers two taps t and t' are orthogonal when
 (t - t') s is not a multiple of M, which holds because (n_taps - 1) s < M.
 
 The window of a user is given in cyclic-shift positions by the descriptor
-field ``span``, which is the distance to the next co-scheduled user's shift.
+field ``span``.  A delay moves a user's energy toward the lower shifts, so
+span is the distance from the user's shift down to the next lower
+co-scheduled shift, counted cyclically (modulo 12 for DMRS and 8 for SRS).
+A user alone on its allocation has the largest span.
 One position of DMRS is M / 12 grid steps, and one position of SRS is
 2 pi / 8 of phase per comb subcarrier, which is M / 8 grid steps.  The
 window is therefore W = span M / 12 grid steps for DMRS (span N_PRB), and
@@ -125,7 +128,8 @@ Co-scheduled users on one allocation share one orthogonal grid, because
 their cyclic shifts are whole multiples of a position.  Users whose
 subcarrier sets intersect without being equal break the orthogonality.  The
 block processes them as described, so that their taps are no longer the
-least-squares fit, and sets STATUS.overlap for the symbol.
+least-squares fit, and sets STATUS.overlap when the symbol's processing
+ends.
 
 Number formats
 --------------
@@ -176,7 +180,7 @@ Estimation
 
 Windowing
     With R = round(2^24 / M), h = sat16((acc R + 2^34) >>> 35) for I and Q.
-    The tap is cleared when h_I^2 + h_Q^2, as an unsigned 31-bit value, is
+    The tap is cleared when h_I^2 + h_Q^2, as an unsigned 32-bit value, is
     below THRESHOLD, and taps at t >= n_taps are 0.  The profile word of one
     user and antenna holds tap t in bits 32t+31 to 32t, with I in the low half.
 
@@ -185,8 +189,9 @@ Reconstruction
     c_Q = h_I b_Q + h_Q b_I.  The sums over the taps are exact.  Then
     r = (sum + 2^14) >>> 15 and the cleaned RE is sat16(y - r) for I and Q.
 
-Because each product is truncated before it is summed and every sum is exact,
-the result does not depend on the order of the taps or on ``LANES``.
+Every estimation product is truncated before it is summed, and every sum in
+both passes is exact, so the result does not depend on the order of the taps
+or on ``LANES``.
 
 User table and descriptors
 --------------------------
@@ -208,9 +213,12 @@ bits        field       meaning
 47:29       reserved    ignored
 ==========  ==========  ===================================================
 
-A descriptor whose size, span or shift is out of range, or whose allocation
-ends beyond PRB 99 (first_prb + size > 100 for DMRS, first_prb + 4 n4 > 100
-for SRS), is accepted and discarded, and sets STATUS.invalid.
+A descriptor whose slot, size, span or shift is out of range, or whose
+allocation ends beyond PRB 99 (first_prb + size > 100 for DMRS,
+first_prb + 4 n4 > 100 for SRS), is accepted and discarded, and sets
+STATUS.invalid.  A discarded descriptor sets one STATUS bit, and the checks
+are made in the order invalid, late, toomany.  The sender must give
+``in_symbol`` a slot of 0 to 19.
 
 A symbol is named by its key 2 ns + kind, 0 to 39, so that the DMRS of a slot
 comes before its SRS.  The set of users of a symbol closes when the symbol's
@@ -338,18 +346,21 @@ is in reset, and a transfer accepted at the edge where its port reset takes
 effect is completed by logic that is not yet in reset.  Functional flops use
 a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 
-===========  ======================  =================================================
-event        clk_core domain         clk_reg domain
-===========  ======================  =================================================
-port reset   2 or 3 edges after the  2 or 3 edges after the reset input falls
-             reset input falls
-logic reset  one edge after that     one edge after that
-release      logic 3 or 4 edges      logic 3 or 4 edges after the input rises,
-             after the input rises,  port one edge later
-             port one edge later
-minimum      8 clk_core cycles       8 clk_reg cycles
+===========  =====================================  =====================================
+event        clk_core domain                        clk_reg domain
+===========  =====================================  =====================================
+port reset   3 or 4 edges after the input falls     3 or 4 edges after the input falls
+logic reset  one edge after the port reset          one edge after the port reset
+release      logic 3 or 4 edges after the input     logic 3 or 4 edges after the input
+             rises, port one edge later             rises, port one edge later
+minimum      8 clk_core cycles                      8 clk_reg cycles
 length
-===========  ======================  =================================================
+===========  =====================================  =====================================
+
+The synchronizer is a plain two-flop chain whose first stage feeds only the
+second, followed by the port and logic reset flops.  A ready, valid or
+acknowledge flop therefore falls at the fourth or fifth edge after the reset
+input falls.
 
 Clock gates stop the lanes, the accumulators, the regenerator and the write
 path while they are idle.  The logic reset is ORed into every gate's enable,
