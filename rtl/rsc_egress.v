@@ -47,8 +47,14 @@ generate
         reg [127:0] row;
 
         always @(posedge clock) begin
-            if (clean_valid & (write_row == r))
-                row[32*write_lane +: 32] <= clean_data;
+            if (clean_valid & (write_row == r)) begin
+                case (write_lane)
+                    2'd0: row[31:0] <= clean_data;
+                    2'd1: row[63:32] <= clean_data;
+                    2'd2: row[95:64] <= clean_data;
+                    default: row[127:96] <= clean_data;
+                endcase
+            end
         end
 
         assign row_data[128*r +: 128] = row;

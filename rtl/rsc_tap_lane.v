@@ -78,9 +78,10 @@ reg [2:0] select_tap;
 reg select_active;
 reg select_exists;
 
+// The regenerator leaves the phases of unused slots unset, so they are cleared here to keep them out of the products.
 always @(posedge pipe_clock) begin
-    select_phase <= phase[24 * user +: 24];
-    select_ramp <= ramp[24 * user +: 24];
+    select_phase <= slot_active ? phase[24 * user +: 24] : 24'd0;
+    select_ramp <= slot_active ? ramp[24 * user +: 24] : 24'd0;
     select_tap <= tap;
     select_active <= slot_active;
     select_exists <= slot_exists;
