@@ -79,7 +79,6 @@ KEYS = 40
 MASK16 = (1 << 16) - 1
 MASK24 = (1 << 24) - 1
 MASK29 = (1 << 29) - 1
-MASK31 = (1 << 31) - 1
 MASK32 = (1 << 32) - 1
 
 DMRS = 0
@@ -375,7 +374,7 @@ def overlapping(users):
 def window_tap(accumulator_i, accumulator_q, scale, threshold):
     tap_i = sat16((accumulator_i * scale + (1 << 34)) >> 35)
     tap_q = sat16((accumulator_q * scale + (1 << 34)) >> 35)
-    power = (tap_i * tap_i + tap_q * tap_q) & MASK31
+    power = tap_i * tap_i + tap_q * tap_q
     if power < threshold:
         return (0, 0)
     return (tap_i, tap_q)

@@ -282,18 +282,16 @@ always @(posedge square_clock) begin
     square_low_q_r <= square_low_q;
 end
 
-/* verilator lint_off UNUSEDSIGNAL */
 wire [31:0] power_sum = {square_high_i_r, 8'd0} + {{8{square_low_i_r[23]}}, square_low_i_r} + {square_high_q_r, 8'd0} + {{8{square_low_q_r[23]}}, square_low_q_r};
-/* verilator lint_on UNUSEDSIGNAL */
 
-reg [30:0] power;
+reg [31:0] power;
 
 always @(posedge power_clock) begin
-    power <= power_sum[30:0];
+    power <= power_sum;
 end
 
 // threshold and tap count
-wire kept = write_keep & ({1'b0, power} >= setting_threshold);
+wire kept = write_keep & (power >= setting_threshold);
 
 always @(posedge write_clock) begin
     window_write_data <= kept ? {tap_q, tap_i} : 32'd0;
