@@ -1,0 +1,28 @@
+# kit
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+LIBERTY := $(foreach flavour,RVT LVT SLVT,\
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+	$(KIT_LIB)/fakeram7_256x256.lib
+
+# synthesis
+SYNTHESIS_VERSION = $(shell gatesyn --version)
+SYNTHESIZE = gatesyn tools/synth.tcl
+REFERENCE = gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(LIBERTY))
+REFERENCE_WITHOUT_SCAN = $(REFERENCE) --remove-port scan_out
+
+# place and route
+LAYOUT_VERSION = $(shell laypnr --version)
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# equivalence
+EQUIVALENCE_VERSION = $(shell eqcheck --version)
+EQUIVALENCE = eqcheck --config job.yaml
+comma := ,
+EQUIVALENCE_JOB = sed -e "s|@LIBERTY@|[$(subst ' ','$(comma) ',$(foreach file,$(LIBERTY),'$(file)'))]|" \
+	-e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml
+WITHOUT_SCAN_OUTPUTS = python3 tools/drop_ports.py scan_out
