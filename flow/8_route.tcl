@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_stage 7_cts
+set_propagated_clock [all_clocks]
+
+# global route
+# Lower layers lose more capacity, since cell pins and the rails crowd them.
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# A few gcell edges around the empty slot stay over capacity after the last round of the global router. The detailed
+# router settles them, and its violation count is the verdict.
+global_route -allow_congestion -congestion_report_file $build_dir/reports/8_route.congestion.rpt
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose -report_file_name $build_dir/reports/8_route.placement.rpt
+
+estimate_parasitics -global_routing
+report_stage 8_route.global
+
+# detailed route
+lassign [split $route(signal_layers) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $build_dir/reports/8_route.drc.rpt
+check_antennas -report_file $build_dir/reports/8_route.antenna.rpt
+
+write_stage 8_route

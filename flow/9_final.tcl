@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+read_stage 8_route
+set_propagated_clock [all_clocks]
+
+filler_placement $route(filler)
+global_connect
+check_placement -verbose -report_file_name $build_dir/reports/9_final.placement.rpt
+
+# The router's patches are lost in extraction, so the database is written first.
+write_stage 9_final
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_final.spef
+report_stage 9_final
+report_clock_skew -digits 1 > $build_dir/reports/9_final.skew.rpt
+report_clock_pins 9_final
+if {[read_shift_mode]} {
+    report_shift_hold 9_final
+}
+
+# static drop estimate
+# The platform gives M8 and M9 no resistance, which stops the grid analysis, so the extraction rules' values are set.
+set_layer_rc -layer M8 -resistance $pdn(resistance_M8)
+set_layer_rc -layer M9 -resistance $pdn(resistance_M9)
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -source_type BUMPS \
+        -voltage_file $build_dir/reports/9_final.$net.voltage.csv \
+        -error_file $build_dir/reports/9_final.$net.grid.rpt
+}
