@@ -272,10 +272,10 @@ Units
 ============  ==============================  ==================================================
 unit          module                          function
 ============  ==============================  ==================================================
-ingest        ``rsc_ingest``                  packs two beats into one 256-bit word and writes the free bank
-buffer        ``rsc_symbol_buffer``           10 SRAM wrappers in two banks of five, write and read paths
+ingest        ``rsc_ingest``                  sends each beat with its word and half to the free bank
+buffer        ``rsc_symbol_buffer``           10 SRAM wrappers in four columns, a write and a read register a column
 regenerator   ``rsc_regen``                   slot setup, sequence and ramp recursions, sequence bundles
-tap array     ``rsc_tap_array``               LANES lanes, bundle and RE broadcast, sum across lanes
+tap array     ``rsc_tap_array``               LANES lanes, user selection and RE broadcast, sum across lanes
 tap lane      ``rsc_tap_lane``                twiddle table, complex multiplier, accumulators of its taps
 windowing     ``rsc_window``                  1/M scaling, noise threshold, profile macro
 egress        ``rsc_egress``                  packs four cleaned REs a beat, credits to the tap array
@@ -291,7 +291,10 @@ Tap lanes
 
 The 64 tap slots are numbered 8u + t.  Lane l serves the slots l + LANES j
 for j = 0 to ceil(64 / LANES) - 1 that are below 64, one a cycle in that
-order, and keeps their accumulators.  A slot whose user does not occupy the
+order, and keeps their accumulators.  The tap array selects the phase and
+ramp of the step's user next to the bundle registers, so each lane receives
+48 bits rather than the 384-bit bundle.  At LANES = 4 all lanes serve one
+user in each step and share one selection.  A slot whose user does not occupy the
 subcarrier contributes nothing, and a slot at t >= n_taps of its user holds
 zero.  During reconstruction each lane sums its own slots in a one-cycle
 accumulator loop, and the lane sums are added in a pipelined tree.  After
@@ -315,8 +318,14 @@ profile        1       word 128 set + 8 entry + antenna; set is the symbol count
                        modulo 2
 =============  ======  ===========================================================
 
-Each macro is accessed far below its rate.  In a pass the lanes need one word
-every 8 ceil(64 / LANES) cycles, and ingest writes one word every two beats.
+Each column assembles a word from two beats in its own write-data register
+and writes it when the second half arrives, so only 128 bits travel from the
+ingest to the columns.  On the read side each column reads the word of the
+next RE and registers that RE alone, so only 32 bits a column travel to the
+tap array.  The fakeram model gives no read data in a cycle without a read,
+so a word is read once for each of its REs.  In a pass the lanes need one RE
+every ceil(64 / LANES) cycles, and a pass-through subcarrier one a cycle,
+which is within the rate of one access a cycle.
 
 Clocks, resets and modes
 ------------------------

@@ -70,7 +70,8 @@ wire framing_error;
 wire write_valid;
 wire write_bank;
 wire [10:0] write_word;
-wire [255:0] write_data;
+wire write_half;
+wire [127:0] write_data;
 wire read_start;
 wire read_bank;
 wire [2:0] read_antenna;
@@ -98,6 +99,7 @@ rsc_ingest u_ingest (
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_word(write_word),
+    .write_half(write_half),
     .write_data(write_data)
 );
 
@@ -108,6 +110,7 @@ rsc_symbol_buffer u_symbol_buffer (
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_word(write_word),
+    .write_half(write_half),
     .write_data(write_data),
     .read_start(read_start),
     .read_bank(read_bank),

@@ -18,7 +18,8 @@ module rsc_ingest (
     output write_valid,
     output write_bank,
     output [10:0] write_word,
-    output [255:0] write_data
+    output write_half,
+    output [127:0] write_data
 );
 
 localparam [11:0] LAST_BEAT = 12'd2399;
@@ -29,10 +30,9 @@ reg [11:0] beat;
 reg uncounted;
 reg bank;
 reg [127:0] beat_data;
-reg [127:0] low_data;
-reg low_pending;
-reg word_valid;
+reg beat_valid;
 reg [10:0] word;
+reg half;
 reg start_pulse;
 reg [5:0] symbol;
 reg stored_pulse;
@@ -93,31 +93,28 @@ always @(posedge clock) begin
         symbol <= in_symbol;
 end
 
-// beat pairing
-// Every beat is captured without an enable, so in_data reaches a flop directly.  An even beat moves to low_data in
-// the next cycle, and an odd beat is written from beat_data together with it.
+// beat out
+// Every beat is captured without an enable, so in_data reaches a flop directly.  The column registers of the symbol
+// buffer pair the two halves of a word.
 always @(posedge clock) begin
     beat_data <= in_data;
 end
 
 always @(posedge clock) begin
-    if (logic_reset) begin
-        low_pending <= 1'b0;
-        word_valid <= 1'b0;
-    end else begin
-        low_pending <= opening | (continuing & ~beats[0]);
-        word_valid <= continuing & beats[0];
-    end
+    if (logic_reset)
+        beat_valid <= 1'b0;
+    else
+        beat_valid <= opening | continuing;
 end
 
 always @(posedge clock) begin
-    if (low_pending)
-        low_data <= beat_data;
-end
-
-always @(posedge clock) begin
-    if (continuing & beats[0])
+    if (opening) begin
+        word <= 11'd0;
+        half <= 1'b0;
+    end else if (continuing) begin
         word <= beats[11:1];
+        half <= beats[0];
+    end
 end
 
 assign in_ready = ready;
@@ -127,9 +124,10 @@ assign start_symbol = symbol;
 assign symbol_stored = stored_pulse;
 assign stored_bank = bank;
 assign framing_error = error_pulse;
-assign write_valid = word_valid;
+assign write_valid = beat_valid;
 assign write_bank = bank;
 assign write_word = word;
-assign write_data = {beat_data, low_data};
+assign write_half = half;
+assign write_data = beat_data;
 
 endmodule

@@ -5,7 +5,8 @@ module rsc_symbol_buffer (
     input write_valid,
     input write_bank,
     input [10:0] write_word,
-    input [255:0] write_data,
+    input write_half,
+    input [127:0] write_data,
     input read_start,
     input read_bank,
     input [2:0] read_antenna,
@@ -14,31 +15,36 @@ module rsc_symbol_buffer (
     output [31:0] re_data
 );
 
-localparam [7:0] ANTENNA_WORDS = 8'd150;
+localparam [10:0] ANTENNA_RES = 11'd1200;
+localparam [2:0] QUEUE_DEPTH = 3'd5;
 
 reg source_bank;
 reg [10:0] issue_word;
-reg [7:0] words_left;
-reg [1:0] slots_used;
-reg issue_slot;
-reg [9:0] macro_enable;
-reg [9:0] select_issued;
-reg slot_issued;
-reg [9:0] select_reading;
-reg slot_reading;
-reg output_slot;
-reg [2:0] re_index;
+reg [2:0] issue_index;
+reg [10:0] res_left;
+reg streaming;
+reg [2:0] outstanding;
+reg issued;
+reg reading;
+reg captured;
+reg [4:0] queue_write;
+reg [4:0] queue_read;
+reg [4:0] queue_full;
 reg output_valid;
 reg [31:0] output_data;
-wire [1:0] slot_full;
-wire [511:0] slot_data;
+wire [9:0] macro_enable;
+wire [9:0] macro_write;
+wire [79:0] macro_address;
+wire [2559:0] macro_write_data;
+wire [2559:0] macro_data;
+wire [127:0] column_data;
+wire [159:0] queue_data;
 
 // macro decode, bank 0 in bits 4:0 and bank 1 in bits 9:5
 wire [4:0] write_macro;
 wire [4:0] read_macro;
 wire [9:0] write_hit;
 wire [9:0] read_hit;
-wire [3:0] write_column;
 
 assign write_macro[0] = write_word[10:8] == 3'd0;
 assign write_macro[1] = write_word[10:8] == 3'd1;
@@ -52,274 +58,302 @@ assign read_macro[2] = issue_word[10:8] == 3'd2;
 assign read_macro[3] = issue_word[10:8] == 3'd3;
 assign read_macro[4] = issue_word[10:8] == 3'd4;
 
-wire issue = (words_left != 8'd0) & ~slots_used[1];
+wire issue = streaming & (outstanding != QUEUE_DEPTH);
 
 assign write_hit[4:0] = {5{write_valid & ~write_bank}} & write_macro;
 assign write_hit[9:5] = {5{write_valid & write_bank}} & write_macro;
 assign read_hit[4:0] = {5{issue & ~source_bank}} & read_macro;
 assign read_hit[9:5] = {5{issue & source_bank}} & read_macro;
 
-// columns A to D: bank 0 macros 0-2 and 3-4, bank 1 macros 0-2 and 3-4
-assign write_column[0] = |write_hit[2:0];
-assign write_column[1] = |write_hit[4:3];
-assign write_column[2] = |write_hit[7:5];
-assign write_column[3] = |write_hit[9:8];
-
-// column registers
-wire [1023:0] column_data;
-wire [31:0] column_address;
-wire [3:0] column_write;
-
+// columns
+// Column c holds bank c/2, macros 0-2 for even c and 3-4 for odd c, so gen_column[0] to gen_column[3] are columns A
+// to D.  Every macro input comes from a register here, and only the selected RE leaves the column.
 genvar c;
 generate
     for (c = 0; c < 4; c = c + 1) begin : gen_column
-        wire data_clock;
-        reg [255:0] data;
+        localparam FIRST = 5 * (c / 2) + 3 * (c % 2);
+        localparam COUNT = 3 - c % 2;
+
+        wire [COUNT-1:0] column_write_hit = write_hit[FIRST +: COUNT];
+        wire [COUNT-1:0] column_read_hit = read_hit[FIRST +: COUNT];
+        wire hit = |column_write_hit;
+        wire store = hit & write_half;
+        wire low_clock;
+        wire high_clock;
+        reg [127:0] low_data;
+        reg [127:0] high_data;
         reg [7:0] address;
         reg write;
+        reg [COUNT-1:0] enable;
+        reg [COUNT-1:0] selected;
+        reg [2:0] read_index;
+        reg [2:0] select_index;
+        reg [31:0] re;
+        reg [31:0] read_data;
+        integer m;
+        integer k;
 
-        rsc_clock_gate u_data_gate (
+        // write data, one half a beat
+        rsc_clock_gate u_low_gate (
             .clock(clock),
-            .enable(write_column[c] | logic_reset),
+            .enable((hit & ~write_half) | logic_reset),
             .test_enable(test_enable),
-            .gated_clock(data_clock)
+            .gated_clock(low_clock)
         );
 
-        always @(posedge data_clock) begin
-            data <= write_data;
+        rsc_clock_gate u_high_gate (
+            .clock(clock),
+            .enable(store | logic_reset),
+            .test_enable(test_enable),
+            .gated_clock(high_clock)
+        );
+
+        always @(posedge low_clock) begin
+            low_data <= write_data;
         end
 
+        always @(posedge high_clock) begin
+            high_data <= write_data;
+        end
+
+        // macro controls
         // The address takes the read counter whenever the column is not written, because the macro ignores it while
         // ce_in is low.
         always @(posedge clock) begin
-            if (write_column[c])
+            if (store)
                 address <= write_word[7:0];
             else
                 address <= issue_word[7:0];
         end
 
         always @(posedge clock) begin
-            if (logic_reset)
+            if (logic_reset) begin
                 write <= 1'b0;
-            else
-                write <= write_column[c];
+                enable <= {COUNT{1'b0}};
+                selected <= {COUNT{1'b0}};
+            end else begin
+                write <= store;
+                enable <= (column_write_hit & {COUNT{write_half}}) | column_read_hit;
+                selected <= enable & {COUNT{~write}};
+            end
         end
 
-        assign column_data[256*c +: 256] = data;
-        assign column_address[8*c +: 8] = address;
-        assign column_write[c] = write;
+        // read select
+        // The macro's read data is valid only in the cycle after its read, so every RE is read on its own and taken
+        // from the word in that cycle.  A column that did not read gives zero.
+        always @(posedge clock) begin
+            read_index <= issue_index;
+            select_index <= read_index;
+        end
+
+        wire [7:0] select_re = 8'd1 << select_index;
+
+        always @(*) begin
+            re = 32'd0;
+            for (m = 0; m < COUNT; m = m + 1)
+                for (k = 0; k < 8; k = k + 1)
+                    re = re | (macro_data[256*(FIRST+m)+32*k +: 32] & {32{selected[m] & select_re[k]}});
+        end
+
+        always @(posedge clock) begin
+            read_data <= re;
+        end
+
+        assign macro_enable[FIRST +: COUNT] = enable;
+        assign macro_write[FIRST +: COUNT] = {COUNT{write}};
+        assign macro_address[8*FIRST +: 8*COUNT] = {COUNT{address}};
+        assign macro_write_data[256*FIRST +: 256*COUNT] = {COUNT{high_data, low_data}};
+        assign column_data[32*c +: 32] = read_data;
     end
 endgenerate
 
-always @(posedge clock) begin
-    if (logic_reset)
-        macro_enable <= 10'd0;
-    else
-        macro_enable <= write_hit | read_hit;
-end
-
 // macros
-wire [2559:0] macro_data;
-
 rsc_sram_256x256 u_bank0_ram0 (
     .clock(clock),
     .enable(macro_enable[0]),
-    .write(column_write[0]),
-    .address(column_address[7:0]),
-    .write_data(column_data[255:0]),
+    .write(macro_write[0]),
+    .address(macro_address[7:0]),
+    .write_data(macro_write_data[255:0]),
     .read_data(macro_data[255:0])
 );
 
 rsc_sram_256x256 u_bank0_ram1 (
     .clock(clock),
     .enable(macro_enable[1]),
-    .write(column_write[0]),
-    .address(column_address[7:0]),
-    .write_data(column_data[255:0]),
+    .write(macro_write[1]),
+    .address(macro_address[15:8]),
+    .write_data(macro_write_data[511:256]),
     .read_data(macro_data[511:256])
 );
 
 rsc_sram_256x256 u_bank0_ram2 (
     .clock(clock),
     .enable(macro_enable[2]),
-    .write(column_write[0]),
-    .address(column_address[7:0]),
-    .write_data(column_data[255:0]),
+    .write(macro_write[2]),
+    .address(macro_address[23:16]),
+    .write_data(macro_write_data[767:512]),
     .read_data(macro_data[767:512])
 );
 
 rsc_sram_256x256 u_bank0_ram3 (
     .clock(clock),
     .enable(macro_enable[3]),
-    .write(column_write[1]),
-    .address(column_address[15:8]),
-    .write_data(column_data[511:256]),
+    .write(macro_write[3]),
+    .address(macro_address[31:24]),
+    .write_data(macro_write_data[1023:768]),
     .read_data(macro_data[1023:768])
 );
 
 rsc_sram_256x256 u_bank0_ram4 (
     .clock(clock),
     .enable(macro_enable[4]),
-    .write(column_write[1]),
-    .address(column_address[15:8]),
-    .write_data(column_data[511:256]),
+    .write(macro_write[4]),
+    .address(macro_address[39:32]),
+    .write_data(macro_write_data[1279:1024]),
     .read_data(macro_data[1279:1024])
 );
 
 rsc_sram_256x256 u_bank1_ram0 (
     .clock(clock),
     .enable(macro_enable[5]),
-    .write(column_write[2]),
-    .address(column_address[23:16]),
-    .write_data(column_data[767:512]),
+    .write(macro_write[5]),
+    .address(macro_address[47:40]),
+    .write_data(macro_write_data[1535:1280]),
     .read_data(macro_data[1535:1280])
 );
 
 rsc_sram_256x256 u_bank1_ram1 (
     .clock(clock),
     .enable(macro_enable[6]),
-    .write(column_write[2]),
-    .address(column_address[23:16]),
-    .write_data(column_data[767:512]),
+    .write(macro_write[6]),
+    .address(macro_address[55:48]),
+    .write_data(macro_write_data[1791:1536]),
     .read_data(macro_data[1791:1536])
 );
 
 rsc_sram_256x256 u_bank1_ram2 (
     .clock(clock),
     .enable(macro_enable[7]),
-    .write(column_write[2]),
-    .address(column_address[23:16]),
-    .write_data(column_data[767:512]),
+    .write(macro_write[7]),
+    .address(macro_address[63:56]),
+    .write_data(macro_write_data[2047:1792]),
     .read_data(macro_data[2047:1792])
 );
 
 rsc_sram_256x256 u_bank1_ram3 (
     .clock(clock),
     .enable(macro_enable[8]),
-    .write(column_write[3]),
-    .address(column_address[31:24]),
-    .write_data(column_data[1023:768]),
+    .write(macro_write[8]),
+    .address(macro_address[71:64]),
+    .write_data(macro_write_data[2303:2048]),
     .read_data(macro_data[2303:2048])
 );
 
 rsc_sram_256x256 u_bank1_ram4 (
     .clock(clock),
     .enable(macro_enable[9]),
-    .write(column_write[3]),
-    .address(column_address[31:24]),
-    .write_data(column_data[1023:768]),
+    .write(macro_write[9]),
+    .address(macro_address[79:72]),
+    .write_data(macro_write_data[2559:2304]),
     .read_data(macro_data[2559:2304])
 );
 
 // read issue
-// Two word slots are shared between reads in flight and words held, so a read is issued only while one is unclaimed.
+// One RE is read a cycle while the REs in flight and queued stay below the queue depth.  An RE is written to the queue
+// at the fourth edge after its issue and counted free when it moves to the output register, at the fifth edge at the
+// earliest, so five entries keep one RE a cycle.
 wire [10:0] antenna_base = {8'd0, read_antenna} * 11'd150;
-wire load = slot_full[output_slot] & (~output_valid | re_ready);
-wire release_slot = load & (re_index == 3'd7);
+wire head_valid = |(queue_full & queue_read);
+wire load = head_valid & (~output_valid | re_ready);
 
 always @(posedge clock) begin
-    if (read_start) begin
+    if (read_start)
         source_bank <= read_bank;
-        issue_word <= antenna_base;
-    end else if (issue) begin
-        issue_word <= issue_word + 11'd1;
-    end
 end
 
 always @(posedge clock) begin
     if (logic_reset) begin
-        words_left <= 8'd0;
-        slots_used <= 2'd0;
-        issue_slot <= 1'b0;
+        issue_word <= 11'd0;
+        issue_index <= 3'd0;
+        res_left <= 11'd0;
+        streaming <= 1'b0;
+        outstanding <= 3'd0;
     end else begin
-        if (read_start)
-            words_left <= ANTENNA_WORDS;
-        else if (issue)
-            words_left <= words_left - 8'd1;
-        slots_used <= slots_used + {1'b0, issue} - {1'b0, release_slot};
-        issue_slot <= issue_slot ^ issue;
+        if (read_start) begin
+            issue_word <= antenna_base;
+            issue_index <= 3'd0;
+            res_left <= ANTENNA_RES;
+            streaming <= 1'b1;
+        end else if (issue) begin
+            {issue_word, issue_index} <= {issue_word, issue_index} + 14'd1;
+            res_left <= res_left - 11'd1;
+            streaming <= res_left != 11'd1;
+        end
+        outstanding <= outstanding + {2'd0, issue} - {2'd0, load};
     end
 end
 
 // read pipeline
 always @(posedge clock) begin
     if (logic_reset) begin
-        select_issued <= 10'd0;
-        select_reading <= 10'd0;
+        issued <= 1'b0;
+        reading <= 1'b0;
+        captured <= 1'b0;
     end else begin
-        select_issued <= read_hit;
-        select_reading <= select_issued;
+        issued <= issue;
+        reading <= issued;
+        captured <= reading;
     end
 end
 
-always @(posedge clock) begin
-    slot_issued <= issue_slot;
-    slot_reading <= slot_issued;
-end
+// re queue
+wire [31:0] arriving = column_data[31:0] | column_data[63:32] | column_data[95:64] | column_data[127:96];
 
-// column mux
-wire [2815:0] merge;
-wire reading = |select_reading;
-
-assign merge[255:0] = 256'd0;
-
-genvar m;
+genvar e;
 generate
-    for (m = 0; m < 10; m = m + 1) begin : gen_merge
-        assign merge[256*(m+1) +: 256] = merge[256*m +: 256] | (macro_data[256*m +: 256] & {256{select_reading[m]}});
-    end
-endgenerate
+    for (e = 0; e < 5; e = e + 1) begin : gen_entry
+        wire entry_clock;
+        reg [31:0] data;
 
-// word slots
-genvar s;
-generate
-    for (s = 0; s < 2; s = s + 1) begin : gen_slot
-        wire word_clock;
-        reg [255:0] word;
-        reg full;
-
-        rsc_clock_gate u_word_gate (
+        rsc_clock_gate u_entry_gate (
             .clock(clock),
-            .enable((reading & (slot_reading == s)) | logic_reset),
+            .enable((captured & queue_write[e]) | logic_reset),
             .test_enable(test_enable),
-            .gated_clock(word_clock)
+            .gated_clock(entry_clock)
         );
 
-        always @(posedge word_clock) begin
-            word <= merge[2815:2560];
+        always @(posedge entry_clock) begin
+            data <= arriving;
         end
 
-        always @(posedge clock) begin
-            if (logic_reset)
-                full <= 1'b0;
-            else if (reading & (slot_reading == s))
-                full <= 1'b1;
-            else if (release_slot & (output_slot == s))
-                full <= 1'b0;
-        end
-
-        assign slot_data[256*s +: 256] = word;
-        assign slot_full[s] = full;
+        assign queue_data[32*e +: 32] = data & {32{queue_read[e]}};
     end
 endgenerate
-
-// re output
-wire [255:0] output_word = output_slot ? slot_data[511:256] : slot_data[255:0];
 
 always @(posedge clock) begin
     if (logic_reset) begin
-        output_slot <= 1'b0;
-        re_index <= 3'd0;
-        output_valid <= 1'b0;
+        queue_write <= 5'b00001;
+        queue_read <= 5'b00001;
+        queue_full <= 5'd0;
     end else begin
-        output_slot <= output_slot ^ release_slot;
-        if (load) begin
-            re_index <= re_index + 3'd1;
-            output_valid <= 1'b1;
-        end else if (re_ready) begin
-            output_valid <= 1'b0;
-        end
+        if (captured)
+            queue_write <= {queue_write[3:0], queue_write[4]};
+        if (load)
+            queue_read <= {queue_read[3:0], queue_read[4]};
+        queue_full <= (queue_full | (queue_write & {5{captured}})) & ~(queue_read & {5{load}});
     end
+end
+
+// re output
+wire [31:0] head = queue_data[31:0] | queue_data[63:32] | queue_data[95:64] | queue_data[127:96] | queue_data[159:128];
+
+always @(posedge clock) begin
+    if (logic_reset)
+        output_valid <= 1'b0;
+    else if (load)
+        output_valid <= 1'b1;
+    else if (re_ready)
+        output_valid <= 1'b0;
 end
 
 // The tap array's re_ready may arrive late, so it reaches the data register only through a clock gate.
@@ -333,7 +367,7 @@ rsc_clock_gate u_output_gate (
 );
 
 always @(posedge output_clock) begin
-    output_data <= output_word[32*re_index +: 32];
+    output_data <= head;
 end
 
 assign re_valid = output_valid;

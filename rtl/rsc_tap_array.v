@@ -31,6 +31,9 @@ localparam integer STEPS = (64 + LANES - 1) / LANES;
 localparam integer FINAL_STEP = STEPS - 1;
 localparam [3:0] LAST_STEP = FINAL_STEP[3:0];
 localparam HALF = (LANES + 1) / 2;
+localparam integer LANE_COUNT = LANES;
+localparam [7:0] SLOT_STRIDE = LANE_COUNT[7:0];
+localparam integer GROUPS = (8 % LANES == 0) ? 1 : 2;
 
 // pass control
 reg recon;
@@ -181,6 +184,42 @@ end
 wire [31:0] slot_sample = sample_line[63:32];
 wire [31:0] token_sample = sample_line[255:224];
 
+// slot selection
+// Each lane gets only the phase and ramp of its own slot. The slots of one step belong to one user when LANES
+// divides 8 and to two neighbouring users otherwise, so one or two selections are registered here for all lanes.
+wire select_clock;
+
+rsc_clock_gate u_select_gate (
+    .clock(clock),
+    .enable(issue_slot | logic_reset),
+    .test_enable(test_enable),
+    .gated_clock(select_clock)
+);
+
+wire [7:0] step_slot = SLOT_STRIDE * {4'd0, step};
+wire [2:0] step_user = step_slot[5:3];
+
+reg [24*GROUPS-1:0] select_phase;
+reg [24*GROUPS-1:0] select_ramp;
+
+genvar group;
+generate
+    for (group = 0; group < GROUPS; group = group + 1) begin : gen_group
+        localparam integer GROUP_NUMBER = group;
+        localparam [3:0] USER_OFFSET = GROUP_NUMBER[3:0];
+
+        wire [3:0] user = {1'b0, step_user} + USER_OFFSET;
+        wire taken = ~user[3] & current_occupied[user[2:0]];
+
+        // The regenerator leaves the phases of unoccupied users unset, so they are cleared here to keep them out of
+        // the products.
+        always @(posedge select_clock) begin
+            select_phase[24 * group +: 24] <= taken ? current_phase[24 * user[2:0] +: 24] : 24'd0;
+            select_ramp[24 * group +: 24] <= taken ? current_ramp[24 * user[2:0] +: 24] : 24'd0;
+        end
+    end
+endgenerate
+
 // lanes
 wire pipe_enable = issue_slot | (|slot_valid[4:1]);
 wire ring_read = recon & slot_valid[2];
@@ -192,6 +231,41 @@ wire [72*LANES-1:0] lane_sums;
 genvar lane;
 generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
+        localparam integer LANE_NUMBER = lane;
+        localparam [7:0] LANE_SLOT = LANE_NUMBER[7:0];
+
+        wire [7:0] slot = step_slot + LANE_SLOT;
+        wire [2:0] user = slot[5:3];
+        wire exists = slot < 8'd64;
+        wire [3:0] user_taps = slot_taps[4 * user +: 4];
+
+        reg [2:0] select_tap;
+        reg select_active;
+        reg select_exists;
+
+        always @(posedge select_clock) begin
+            select_tap <= slot[2:0];
+            select_active <= exists & current_occupied[user] & ({1'b0, slot[2:0]} < user_taps);
+            select_exists <= exists;
+        end
+
+        wire [23:0] lane_phase;
+        wire [23:0] lane_ramp;
+
+        if (GROUPS == 1) begin : gen_shared
+            assign lane_phase = select_phase;
+            assign lane_ramp = select_ramp;
+        end else begin : gen_straddle
+            reg select_later;
+
+            always @(posedge select_clock) begin
+                select_later <= slot[6:3] != {1'b0, step_user};
+            end
+
+            assign lane_phase = select_later ? select_phase[47:24] : select_phase[23:0];
+            assign lane_ramp = select_later ? select_ramp[47:24] : select_ramp[23:0];
+        end
+
         rsc_tap_lane #(
             .LANES(LANES),
             .LANE(lane)
@@ -201,11 +275,11 @@ generate
             .test_enable(test_enable),
             .recon(recon),
             .pipe_enable(pipe_enable),
-            .step(step),
-            .occupied(current_occupied),
-            .phase(current_phase),
-            .ramp(current_ramp),
-            .slot_taps(slot_taps),
+            .select_phase(lane_phase),
+            .select_ramp(lane_ramp),
+            .select_tap(select_tap),
+            .select_active(select_active),
+            .select_exists(select_exists),
             .sample(slot_sample),
             .ring_clear(clearing),
             .ring_read(ring_read),

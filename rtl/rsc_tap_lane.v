@@ -7,11 +7,11 @@ module rsc_tap_lane #(
     input test_enable,
     input recon,
     input pipe_enable,
-    input [3:0] step,
-    input [7:0] occupied,
-    input [191:0] phase,
-    input [191:0] ramp,
-    input [31:0] slot_taps,
+    input [23:0] select_phase,
+    input [23:0] select_ramp,
+    input [2:0] select_tap,
+    input select_active,
+    input select_exists,
     input [31:0] sample,
     input ring_clear,
     input ring_read,
@@ -28,9 +28,6 @@ module rsc_tap_lane #(
 localparam integer SLOTS = (64 - LANE + LANES - 1) / LANES;
 localparam integer RING_BITS = 80 * SLOTS;
 localparam integer LANE_NUMBER = LANE;
-localparam integer LANE_COUNT = LANES;
-localparam [7:0] FIRST_SLOT = LANE_NUMBER[7:0];
-localparam [7:0] SLOT_STRIDE = LANE_COUNT[7:0];
 localparam [2:0] LANE_INDEX = LANE_NUMBER[2:0];
 localparam [35:0] SUM_SEED = (LANE == 0) ? 36'd16384 : 36'd0;
 
@@ -63,29 +60,6 @@ rsc_clock_gate u_sum_gate (
     .test_enable(test_enable),
     .gated_clock(sum_clock)
 );
-
-// slot selection
-wire [7:0] slot = FIRST_SLOT + SLOT_STRIDE * {4'd0, step};
-wire [2:0] user = slot[5:3];
-wire [2:0] tap = slot[2:0];
-wire slot_exists = slot < 8'd64;
-wire [3:0] user_taps = slot_taps[4 * user +: 4];
-wire slot_active = slot_exists & occupied[user] & ({1'b0, tap} < user_taps);
-
-reg [23:0] select_phase;
-reg [23:0] select_ramp;
-reg [2:0] select_tap;
-reg select_active;
-reg select_exists;
-
-// The regenerator leaves the phases of unused slots unset, so they are cleared here to keep them out of the products.
-always @(posedge pipe_clock) begin
-    select_phase <= slot_active ? phase[24 * user +: 24] : 24'd0;
-    select_ramp <= slot_active ? ramp[24 * user +: 24] : 24'd0;
-    select_tap <= tap;
-    select_active <= slot_active;
-    select_exists <= slot_exists;
-end
 
 // tap phase
 wire [23:0] ramp_once = select_tap[0] ? select_ramp : 24'd0;
