@@ -66,6 +66,184 @@ class Transmitter:
         return grid, subcarriers
 
 
+class Crafted:
+    """A user whose REs are set exactly, from the model's own basis, to reach a chosen corner of the arithmetic."""
+
+    def __init__(self, slot, kind, size, first_prb, comb=0, cs=0, span=1, corner='boundary'):
+        self.slot = slot
+        self.kind = kind
+        self.word = model.encode_descriptor(slot, kind, size, first_prb, comb, cs, span)
+        self.corner = corner
+        self.note = ''
+
+    def key(self):
+        return model.symbol_key(self.slot, self.kind)
+
+    def subcarriers(self, cell):
+        return model.User(self.word, cell, self.slot).subcarriers
+
+    def place(self, grid, cell, threshold, rng):
+        user = model.User(self.word, cell, self.slot)
+        basis = np.array(user.basis(), dtype=np.int64)
+        if self.corner == 'boundary':
+            self.note = place_boundary(grid, user, basis, threshold, rng)
+        elif self.corner == 'step':
+            self.note = place_step(grid, user, basis, threshold, rng)
+        else:
+            self.note = place_saturation(grid, user, basis, threshold)
+
+
+def estimate(y_i, y_q, basis, scale, threshold):
+    # the estimation and windowing of the model for n candidate sets of REs at once, y of shape (n, M)
+    b_i = basis[None, :, :, 0]
+    b_q = basis[None, :, :, 1]
+    y_i = y_i[:, None, :]
+    y_q = y_q[:, None, :]
+    accumulator_i = ((y_i * b_i + y_q * b_q) >> 4).sum(axis=2)
+    accumulator_q = ((y_q * b_i - y_i * b_q) >> 4).sum(axis=2)
+    h_i = np.clip((accumulator_i * scale + (1 << 34)) >> 35, -32768, 32767)
+    h_q = np.clip((accumulator_q * scale + (1 << 34)) >> 35, -32768, 32767)
+    kept = h_i * h_i + h_q * h_q >= threshold
+    return h_i * kept, h_q * kept
+
+
+def reconstruct(h_i, h_q, basis):
+    b_i = basis[:, :, 0]
+    b_q = basis[:, :, 1]
+    sum_i = np.einsum('nt,tm->nm', h_i, b_i) - np.einsum('nt,tm->nm', h_q, b_q)
+    sum_q = np.einsum('nt,tm->nm', h_i, b_q) + np.einsum('nt,tm->nm', h_q, b_i)
+    return sum_i, sum_q
+
+
+def near_step(total):
+    # within two LSBs of a step of the rounded reconstruction (sum + 2^14) >> 15, on either side
+    return ((total + (1 << 14) + 2) & 0x7FFF) < 4
+
+
+def place_boundary(grid, user, basis, threshold, rng, candidates=4096, rounds=6):
+    """Choose REs so that many exact reconstruction sums land within two LSBs of a rounding step.
+
+    An error of one or two LSBs in any partial sum then moves the rounded reconstruction, which a sum far from
+    a step hides.  The taps are spread over all the lanes, so partial sums of every lane take part.
+    """
+    hits = 0
+    for antenna in range(model.ANTENNAS):
+        best = None
+        for _ in range(rounds):
+            gains = rng.normal(size=(user.taps, 2)) * 2500.0
+            base_i, base_q = reconstruct(np.round(gains[None, :, 0]).astype(np.int64),
+                                         np.round(gains[None, :, 1]).astype(np.int64), basis)
+            base_i = (base_i + (1 << 14)) >> 15
+            base_q = (base_q + (1 << 14)) >> 15
+            y_i = base_i + rng.integers(-24, 25, size=(candidates, user.length))
+            y_q = base_q + rng.integers(-24, 25, size=(candidates, user.length))
+            h_i, h_q = estimate(y_i, y_q, basis, user.scale, threshold)
+            sum_i, sum_q = reconstruct(h_i, h_q, basis)
+            count = near_step(sum_i).sum(axis=1) + near_step(sum_q).sum(axis=1)
+            pick = int(np.argmax(count))
+            if best is None or count[pick] > best[0]:
+                best = (int(count[pick]), y_i[pick], y_q[pick])
+        hits += best[0]
+        for index, k in enumerate(user.subcarriers):
+            grid[antenna][k] = (int(best[1][index]), int(best[2][index]))
+    return '%d sums near a rounding step' % hits
+
+
+def realize(user, basis, threshold, target_i, target_q, rng, candidates=4096):
+    """Return REs whose estimated taps are exactly the target, or None.
+
+    The rounded reconstruction of the target comes within an LSB or two of it, and one LSB more or less on some
+    REs closes the gap.
+    """
+    sum_i, sum_q = reconstruct(target_i, target_q, basis)
+    y_i = ((sum_i + (1 << 14)) >> 15) + rng.integers(-1, 2, size=(candidates, user.length))
+    y_q = ((sum_q + (1 << 14)) >> 15) + rng.integers(-1, 2, size=(candidates, user.length))
+    y_i[0] = (sum_i[0] + (1 << 14)) >> 15
+    y_q[0] = (sum_q[0] + (1 << 14)) >> 15
+    h_i, h_q = estimate(y_i, y_q, basis, user.scale, threshold)
+    exact = np.flatnonzero((h_i == target_i).all(axis=1) & (h_q == target_q).all(axis=1))
+    if exact.size == 0:
+        return None
+    return y_i[exact[0]], y_q[exact[0]]
+
+
+def place_step(grid, user, basis, threshold, rng):
+    """Put a quarter of the sums exactly on a rounding step, with the lane halves split so that a carry crosses.
+
+    Taps 0 and 3 of a one-PRB user with n_cs a multiple of 3 have twiddles of (+-C[128], +-C[128]) at every RE,
+    so with real taps a and d each sum is 23170 (+-a +-d).  One sign pair per antenna puts (sum + 2^14) mod 2^15
+    at 2^15 - 2, with bit 1 clear in the half of lanes 0 and 1 and the carry from the half of lanes 2 and 3
+    (a even, d odd), or at 0 with bit 1 set in the first half (a and d odd).  Taps 1 and 2 stay below THRESHOLD.
+    """
+    corners = set(map(tuple, np.abs(basis[[0, 3], :, :]).reshape(-1, 2).tolist()))
+    if user.taps != 4 or corners != {(23170, 23170)}:
+        raise model.CaseError('the step user needs four taps with odd multiples of pi/4 on taps 0 and 3')
+    # 23170 x = 2 (11585 x) modulo 2^15, so x modulo 2^14 sets the sum
+    inverse = pow(11585, -1, 1 << 14)
+    hits = 0
+    for antenna in range(model.ANTENNAS):
+        signs = ((1, 1), (1, -1), (-1, 1), (-1, -1))[(antenna // 2) % 4]
+        if antenna % 2 == 0:
+            total = 8191 * inverse % (1 << 14)
+            first = 2 * int(rng.integers(1000, 4000))
+        else:
+            total = 8192 * inverse % (1 << 14)
+            first = 2 * int(rng.integers(1000, 4000)) + 1
+        second = signs[1] * (total - signs[0] * first) % (1 << 14)
+        second -= (1 << 14) if second >= (1 << 13) else 0
+        target_i = np.array([[first, 0, 0, second]], dtype=np.int64)
+        target_q = np.zeros_like(target_i)
+        realized = realize(user, basis, threshold, target_i, target_q, rng)
+        if realized is None:
+            raise model.CaseError('no REs give the taps %d and %d exactly' % (first, second))
+        for index, k in enumerate(user.subcarriers):
+            grid[antenna][k] = (int(realized[0][index]), int(realized[1][index]))
+        sum_i, sum_q = reconstruct(target_i, target_q, basis)
+        hits += int(near_step(sum_i).sum() + near_step(sum_q).sum())
+    return '%d sums on a rounding step' % hits
+
+
+def place_saturation(grid, user, basis, threshold):
+    """Drive tap 0 to both limits of I and Q on antennas 0 to 3, and y - r to both limits on antennas 4 to 7.
+
+    On antennas 4 to 7 every RE follows tap 0 but one, which goes to full scale against the reconstruction.
+    """
+    b_i = basis[0, :, 0].astype(float)
+    b_q = basis[0, :, 1].astype(float)
+    reached = set()
+    for antenna in range(model.ANTENNAS):
+        rotation = (1, 1j, -1, -1j)[antenna % 4]
+        amplitude = 46000.0 if antenna < 4 else 20000.0
+        values = amplitude * rotation * (b_i + 1j * b_q) / 32767.0
+        row = [(model.sat16(int(np.floor(v.real + 0.5))), model.sat16(int(np.floor(v.imag + 0.5)))) for v in values]
+        if antenna >= 4:
+            # the RE whose reconstruction lies furthest along the axis goes to the opposite limit
+            outlier = int(np.argmax((values * np.conj(rotation)).real))
+            limit = -32768 if antenna % 4 < 2 else 32767
+            row[outlier] = (limit, row[outlier][1]) if antenna % 2 == 0 else (row[outlier][0], limit)
+        for index, k in enumerate(user.subcarriers):
+            grid[antenna][k] = row[index]
+        y_i = np.array([[re[0] for re in row]], dtype=np.int64)
+        y_q = np.array([[re[1] for re in row]], dtype=np.int64)
+        h_i, h_q = estimate(y_i, y_q, basis, user.scale, threshold)
+        sum_i, sum_q = reconstruct(h_i, h_q, basis)
+        difference_i = y_i - ((sum_i + (1 << 14)) >> 15)
+        difference_q = y_q - ((sum_q + (1 << 14)) >> 15)
+        for name, values_h in (('h_I', h_i), ('h_Q', h_q)):
+            if values_h.max() == 32767:
+                reached.add(name + ' high')
+            if values_h.min() == -32768:
+                reached.add(name + ' low')
+        for name, difference in (('y_I - r_I', difference_i), ('y_Q - r_Q', difference_q)):
+            if difference.max() > 32767:
+                reached.add(name + ' high')
+            if difference.min() < -32768:
+                reached.add(name + ' low')
+    if len(reached) != 8:
+        raise model.CaseError('saturation reached only ' + ', '.join(sorted(reached)))
+    return 'h and y - r saturate both ways in I and Q'
+
+
 class Case:
     def __init__(self, name, seed, noise=30.0, data=3000.0):
         self.name = name
@@ -105,7 +283,7 @@ class Case:
         self.write(model.REG_CONTROL, int(group_hopping) | (int(sequence_hopping) << 1))
 
     def descriptor(self, slot, kind, size, first_prb, comb=0, cs=0, span=1, reserved=0, transmits=True,
-                   discard=None, **signal):
+                   discard=None, corner=None, **signal):
         word = model.encode_descriptor(slot, kind, size, first_prb, comb, cs, span, reserved)
         discards = len(self.block.discards)
         entry = self.block.descriptor(word)
@@ -114,7 +292,10 @@ class Case:
             raise model.CaseError('descriptor %012x gave %r, meant %r' % (word, reason, discard))
         self.op(OP_DESCRIPTOR, word)
         if transmits and model.descriptor_problem(model.decode_descriptor(word)) is None:
-            transmitter = Transmitter(slot, kind, size, first_prb, comb, cs, span, **signal)
+            if corner is None:
+                transmitter = Transmitter(slot, kind, size, first_prb, comb, cs, span, **signal)
+            else:
+                transmitter = Crafted(slot, kind, size, first_prb, comb, cs, span, corner)
             self.transmitters.setdefault(transmitter.key(), []).append(transmitter)
         return entry
 
@@ -127,7 +308,11 @@ class Case:
         transmitters = self.transmitters.pop(key, []) + list(extra)
         total = np.zeros((model.ANTENNAS, model.SUBCARRIERS), dtype=complex)
         occupied = np.zeros(model.SUBCARRIERS, dtype=bool)
+        crafted = [transmitter for transmitter in transmitters if isinstance(transmitter, Crafted)]
         for transmitter in transmitters:
+            if transmitter in crafted:
+                occupied[transmitter.subcarriers(cell)] = True
+                continue
             grid, subcarriers = transmitter.signal(self.rng, cell)
             total += grid
             occupied[subcarriers] = True
@@ -143,16 +328,12 @@ class Case:
         real = np.clip(np.floor(total.real + 0.5), -32768, 32767).astype(int)
         imag = np.clip(np.floor(total.imag + 0.5), -32768, 32767).astype(int)
         grid = [[(int(real[a, k]), int(imag[a, k])) for k in range(model.SUBCARRIERS)] for a in range(model.ANTENNAS)]
+        for transmitter in crafted:
+            transmitter.place(grid, cell, self.block.threshold, self.rng)
 
         in_symbol = slot | (kind << 5)
         cleaned, users = self.block.symbol(in_symbol, grid)
 
-        # every tap stays below full scale, so the 31-bit power of the threshold test never wraps
-        for taps in self.block.pending[-1].profiles:
-            for antenna_taps in taps:
-                for tap in antenna_taps:
-                    if max(abs(tap[0]), abs(tap[1])) >= 32767:
-                        raise model.CaseError('a tap reaches the limit of its format')
         self.op(OP_SYMBOL, in_symbol)
         self.inputs += model.grid_to_beats(grid)
         self.expected += model.grid_to_beats(cleaned)
@@ -165,6 +346,9 @@ class Case:
         residual = 10 * np.log10(after / before) if covered else float('nan')
         self.notes.append('symbol %d (slot %d %s): %d users, %d subcarriers, residual %.1f dB, about %d cycles'
                           % (self.symbols, slot, 'SRS' if kind else 'DMRS', len(users), len(covered), residual, cycles))
+        for transmitter in crafted:
+            self.notes.append('  crafted user at PRB %d: %s'
+                              % (model.decode_descriptor(transmitter.word)['first_prb'], transmitter.note))
         self.symbols += 1
         return users
 
@@ -251,6 +435,22 @@ def dmrs_sizes():
     case.symbol(9, model.DMRS)
     case.drain()
     for entry, antenna, tap in ((0, 1, 0), (2, 4, 7), (3, 0, 2), (3, 7, 7)):
+        case.read_profile(entry, antenna, tap)
+    case.read(model.REG_SYMBOLS)
+
+    # corners of the arithmetic: sums on rounding steps, saturated taps and cleaned REs, and n_cs 10
+    case.write(model.REG_THRESHOLD, 1000)
+    case.descriptor(15, model.DMRS, 1, 30, cs=3, span=4, corner='step')
+    case.descriptor(15, model.DMRS, 1, 32, cs=0, span=4, corner='step')
+    case.descriptor(15, model.DMRS, 2, 0, cs=0, span=2, corner='boundary')
+    case.descriptor(15, model.DMRS, 2, 4, cs=7, span=2, corner='boundary')
+    case.descriptor(15, model.DMRS, 1, 8, cs=2, span=4, corner='boundary')
+    case.descriptor(15, model.DMRS, 4, 10, cs=5, span=2, corner='boundary')
+    case.descriptor(15, model.DMRS, 3, 20, cs=10, span=1, corner='saturation')
+    case.symbol(15, model.DMRS)
+    case.drain()
+    case.read(model.REG_STATUS)
+    for entry, antenna, tap in ((6, 0, 0), (6, 1, 0), (6, 2, 0), (6, 3, 0), (0, 5, 3), (0, 6, 1), (5, 2, 7)):
         case.read_profile(entry, antenna, tap)
     case.read(model.REG_SYMBOLS)
     return case
@@ -442,6 +642,17 @@ def overlap():
     case.drain()
     case.read(model.REG_STATUS)
     case.read_profile(1, 2, 5)
+    case.read(model.REG_SYMBOLS)
+
+    # an overlapping symbol and, right behind it, a clean one whose setup runs while the first is processed
+    case.write(model.REG_STATUS, model.STATUS_OVERLAP)
+    case.descriptor(3, model.DMRS, 4, 10, cs=0, span=6)
+    case.descriptor(3, model.DMRS, 6, 12, cs=3, span=9)
+    case.descriptor(3, model.SRS, 1, 40, comb=0, cs=0, span=8)
+    case.symbol(3, model.DMRS)
+    case.symbol(3, model.SRS)
+    case.drain()
+    case.read(model.REG_STATUS)
     case.read(model.REG_SYMBOLS)
     return case
 

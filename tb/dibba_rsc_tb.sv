@@ -9,6 +9,8 @@ module dibba_rsc_tb;
   localparam integer QUEUE = 256;
   localparam integer MAX_ERRORS = 20;
   localparam integer MAX_MARKS = 8;
+  localparam integer PAUSE_BEAT = 150;
+  localparam integer PAUSE_CYCLES = 3000;
   localparam real REG_HALF_PERIOD = 2.0;
   // With these offsets no clk_reg edge and no reset change falls on a clk_core edge at 1 ps resolution.
   localparam real REG_PHASE = 1.301;
@@ -97,8 +99,10 @@ module dibba_rsc_tb;
   // run settings
   real core_period;
   string test_name;
+  string case_dir;
   string reset_mode;
   integer stall;
+  reg pause_enabled;
   integer seed;
   integer max_cycles;
   integer idle_limit;
@@ -191,8 +195,12 @@ module dibba_rsc_tb;
         end else begin
           cycles = egress_last_edge[mark_symbol[i] % QUEUE] - ingest_last_edge[mark_symbol[i] % QUEUE];
           $display("symbol %0d turnaround %0d cycles", mark_symbol[i], cycles);
-          $display("FIGURE re_cycles %0.3f", cycles / 9600.0);
-          $display("FIGURE symbol_us %0.3f", cycles * core_period / 1000.0);
+          if (i == 0) begin
+            $display("FIGURE re_cycles %0.3f", cycles / 9600.0);
+            $display("FIGURE symbol_us %0.3f", cycles * core_period / 1000.0);
+          end
+          $display("FIGURE turnaround_cycles_%0d %0d", mark_symbol[i], cycles);
+          $display("FIGURE turnaround_us_%0d %0.3f", mark_symbol[i], cycles * core_period / 1000.0);
         end
       end
       if (error_count != 0) begin
@@ -380,12 +388,16 @@ module dibba_rsc_tb;
   // ingest stream
   // Stream tasks start and end at a clk_core falling edge. A beat is taken at the next rising edge when it is
   // offered here and in_ready is already high.
+  // With pauses enabled, a symbol that arrives while an earlier one is still in flight stops at PAUSE_BEAT until
+  // the earlier ones have left and PAUSE_CYCLES more, so its processing has to wait for the rest of its beats.
   task automatic send_symbol(input integer case_index, input [5:0] code, input integer gap_percent, output reg completed);
     reg offered;
     reg aborted;
+    reg paused;
     completed = 1'b0;
     aborted = 1'b0;
     offered = 1'b0;
+    paused = 1'b0;
     in_valid = 1'b0;
     while (rst_core_n !== 1'b1) begin
       @(negedge clk_core);
@@ -396,6 +408,15 @@ module dibba_rsc_tb;
       if (rst_core_n !== 1'b1 && core_blocked) begin
         aborted = 1'b1;
       end else begin
+        if (pause_enabled && !paused && !offered && ingest_beat == PAUSE_BEAT && queue_head < queue_tail - 1) begin
+          in_valid = 1'b0;
+          in_first = 1'b0;
+          in_last = 1'b0;
+          while (queue_head < queue_tail - 1)
+            @(negedge clk_core);
+          wait_core_cycles(PAUSE_CYCLES);
+          paused = 1'b1;
+        end
         if (!offered) begin
           ingest_random = next_random(ingest_random);
           offered = (gap_percent <= 0) || ((ingest_random % 100) >= gap_percent);
@@ -537,7 +558,7 @@ module dibba_rsc_tb;
     end
     case_symbols = 0;
     case_has_descriptors = 1'b0;
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {case_dir, "/"};
     $readmemh({folder, "ops.hex"}, ops);
     $readmemh({folder, "input.hex"}, input_words);
     $readmemh({folder, "expect.hex"}, expect_words);
@@ -721,9 +742,10 @@ module dibba_rsc_tb;
   endtask
 
   // reset in mid-traffic
-  // Every port gets an access in the first cycle after the reset ends.
+  // Every port gets an access in the first cycle after the reset ends. A core reset falls where the egress beat
+  // count modulo 3 is egress_phase, so that the episodes catch the egress in each of its three rows.
   task automatic reset_episode(input reg hit_core, input reg hit_reg, input integer core_cycles, input integer reg_cycles,
-                               input integer first_symbol);
+                               input integer first_symbol, input integer egress_phase);
     integer next_symbol;
     integer symbols_after;
     integer symbols_before;
@@ -876,7 +898,7 @@ module dibba_rsc_tb;
       begin
         @(negedge clk_core);
         while (!(ingest_active && ingest_beat >= 600 && ingest_beat <= 2000 && egress_beat >= 1 && egress_beat <= BEATS - 2
-                 && (!hit_reg || (reg_req === 1'b1 && reg_ack === 1'b0))))
+                 && (!hit_reg || (reg_req === 1'b1 && reg_ack === 1'b0)) && (!hit_core || egress_beat % 3 == egress_phase)))
           @(negedge clk_core);
         if (hit_core) begin
           @(posedge clk_core);
@@ -994,10 +1016,44 @@ module dibba_rsc_tb;
     reg_write_checked(ADDRESS_THRESHOLD, 32'd0);
   endtask
 
+  // entry reads against the compaction
+  // Each symbol's first beat starts the compaction of the user table, and an ENTRY read that meets it borrows the
+  // table's read port. The reads go out at three offsets to the first beat, and the unbound entry must read back
+  // unchanged.
+  task automatic compaction_reads();
+    integer offset;
+    reg [47:0] descriptor;
+    reg [31:0] read_data;
+    reg done;
+    descriptor = dmrs_descriptor(spare_key(), 1);
+    @(negedge clk_core);
+    send_descriptor(descriptor, 0, done);
+    for (offset = 0; offset < 3; offset = offset + 1) begin
+      drain(16);
+      @(negedge clk_reg);
+      fork
+        begin
+          reg_access(1'b0, ADDRESS_ENTRY, 32'd0, 1'b0, read_data, done);
+          if (!done || read_data !== {1'b1, 2'b00, descriptor[28:0]})
+            fail($sformatf("ENTRY 0 read %h during the compaction, expected %h", read_data, {1'b1, 2'b00, descriptor[28:0]}));
+        end
+        begin
+          @(negedge clk_core);
+          while (reg_req !== 1'b1)
+            @(negedge clk_core);
+          repeat (4 * offset)
+            @(negedge clk_core);
+          send_symbol(offset % case_symbols, case_code[offset % case_symbols], 0, done);
+        end
+      join
+    end
+    drain(64);
+    reg_read_checked(ADDRESS_TABLE, 32'h0000_0001, 32'hffffffff, "after the compaction reads");
+  endtask
+
   // main
   initial begin : main
     integer i;
-    reg done;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     in_valid = 1'b0;
@@ -1018,12 +1074,19 @@ module dibba_rsc_tb;
 
     core_period = period_from_plusargs();
     test_name = "";
+    case_dir = "";
     reset_mode = "none";
     stall = 0;
     seed = 1;
     max_cycles = 4000000;
     idle_limit = 200000;
     if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("case_dir=%s", case_dir)) begin
+      if (test_name == "")
+        test_name = case_dir;
+    end else begin
+      case_dir = {"tests/cases/", test_name};
     end
     if ($value$plusargs("reset=%s", reset_mode)) begin
     end
@@ -1034,6 +1097,7 @@ module dibba_rsc_tb;
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin
     end
     verbose = $test$plusargs("verbose");
+    pause_enabled = stall > 0 && reset_mode == "none";
 
     queue_tail = 0;
     queue_head = 0;
@@ -1078,7 +1142,7 @@ module dibba_rsc_tb;
     end
 
     if (test_name == "") begin
-      fail("no +test=<case> given");
+      fail("no +test=<case> or +case_dir=<folder> given");
       finish_bench();
     end
     load_case();
@@ -1094,22 +1158,20 @@ module dibba_rsc_tb;
       end
       if (reset_mode == "core") begin
         initial_reset(16, 16);
-        reset_episode(1'b1, 1'b0, 12, 12, 0);
+        reset_episode(1'b1, 1'b0, 12, 12, 0, 2);
       end else if (reset_mode == "reg") begin
         initial_reset(16, 16);
-        reset_episode(1'b0, 1'b1, 12, 12, 0);
+        reset_episode(1'b0, 1'b1, 12, 12, 0, 0);
       end else if (reset_mode == "min") begin
         initial_reset(8, 8);
         check_reset_values("after the first reset");
-        reset_episode(1'b1, 1'b0, 8, 8, 0);
-        reset_episode(1'b0, 1'b1, 8, 8, 1);
-        reset_episode(1'b1, 1'b1, 8, 8, 2);
+        reset_episode(1'b1, 1'b0, 8, 8, 0, 0);
+        reset_episode(1'b0, 1'b1, 8, 8, 1, 0);
+        reset_episode(1'b1, 1'b1, 8, 8, 2, 1);
       end else if (reset_mode == "transfer") begin
         initial_reset(16, 16);
         transfer_sweep();
-        @(negedge clk_core);
-        send_symbol(0, case_code[0], stall, done);
-        drain(64);
+        compaction_reads();
       end else begin
         fail({"unknown +reset=", reset_mode});
       end
