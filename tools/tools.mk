@@ -19,6 +19,12 @@ REFERENCE_WITHOUT_SCAN = $(REFERENCE) --remove-port scan_out
 LAYOUT_VERSION = $(shell laypnr --version)
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
+# kit-update eco, followed by its log file and script
+ECO_LAYOUT = $(LAYOUT) -log
+# The tree builder spends skew on timing unless it is bounded. Registers on port paths must stay within 30 ps of the
+# mean arrival, and register clock pins within 60 ps of slew, which the tree meets at the slow corner.
+CTS_ARGS = -max_skew 30 -max_slew 60
+
 # equivalence
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
 EQUIVALENCE = eqcheck --config job.yaml
@@ -26,3 +32,8 @@ comma := ,
 EQUIVALENCE_JOB = sed -e "s|@LIBERTY@|[$(subst ' ','$(comma) ',$(foreach file,$(LIBERTY),'$(file)'))]|" \
 	-e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml
 WITHOUT_SCAN_OUTPUTS = python3 tools/drop_ports.py scan_out
+
+# simulation
+SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps
+# The design alone starts from a random two-state value drawn from the seed, while the bench keeps its four states.
+RANDOM_START = --two-state=random:@SEED@ --two-state-module $(TOP)
