@@ -28,7 +28,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc _slow.lib _typical.lib _fast.lib)
 
 .PHONY: synth synth-units floorplan place cts route final gds views equivalence equivalence-synth bench early floorplan-check \
-	ci signoff model-check chain clean FORCE
+	ci signoff kit-release eco signoff-eco model-check chain clean FORCE
 
 # content stamps
 # A stamp holds a stage's settings and the sums of the files that it reads, and is rewritten only when these change.
@@ -74,7 +74,7 @@ ROUTE_STAGE := $(call last_stage,%_route)
 FINAL_STAGE := $(call last_stage,%_final)
 
 LAYOUT_ENV = env BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
-	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CTS_ARGS="$(CTS_ARGS)"
 
 # $(1) script, $(2) the file that it reads, $(3) the files that it writes
 define layout_step
@@ -154,8 +154,9 @@ equivalence: $(BUILD)/equivalence/equivalent
 equivalence-synth: $(BUILD)/equivalence_synth/equivalent
 
 # sign-off
+# Each partial run gets its own folder, since a run empties the folder it writes.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -164,6 +165,93 @@ ci: bench place equivalence early floorplan-check
 
 signoff: $(GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
+
+# own checks
+# The sign-off command neither flushes the scan chains nor runs the four-state reset simulation, and it leaves some
+# targets unmeasured, so these checks cover them. All three run, and any one that fails fails the target.
+.PHONY: scan-shift reset-x targets-check own-checks
+FINAL_NETLIST := $(call stage_or_missing,$(FINAL_STAGE),final,v)
+CHAIN_REPORT := $(BUILD)/reports/$(call last_stage,%_scan_stitch).chains.rpt
+CELL_LIBERTY := $(filter-out %/fakeram7_256x256.lib,$(LIBERTY))
+
+scan-shift: $(FINAL_NETLIST)
+	env SIMULATE="$(SIMULATE)" sh scripts/scan_shift.sh $< $(CHAIN_REPORT) $(BUILD)/scan_shift $(CELL_LIBERTY)
+
+reset-x: $(FINAL_NETLIST)
+	env SIMULATE="$(SIMULATE)" RANDOM_START="$(RANDOM_START)" RTL="$(RTL)" \
+		sh scripts/reset_x.sh $(BUILD)/reset_x $< $(CELL_LIBERTY)
+
+targets-check: $(FINAL_DEF) $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/logs
+	python3 scripts/check_targets.py $(FINAL_DEF) $(LAYOUT_ENV) PLACED=$(FINAL_DEF) $(LAYOUT) \
+		-log $(BUILD)/logs/check_targets.log flow/check_floorplan.tcl
+
+own-checks:
+	failed=0; for check in scan-shift reset-x targets-check; do $(MAKE) --no-print-directory $$check || failed=1; done; \
+		exit $$failed
+
+# kit-update eco
+# The late kit release is applied to a copy of the kit outside the repository, and the eco runs on a copy of the
+# frozen final database, so the frozen flow above stays as it is and still builds its own database. The copy holds
+# the frozen DEF and synthesized netlist too, as the start and reference of the eco's sign-off.
+KIT_ECO ?= build/kit_eco
+ECO_BUILD ?= build/$(TOP)_eco
+FROZEN_ODB ?= $(call stage_or_missing,$(FINAL_STAGE),final,odb)
+FROZEN_DEF ?= $(FINAL_DEF)
+FROZEN_SYNTH ?= $(SYNTH_NETLIST)
+ECO_STAMPS := $(ECO_BUILD)/stamps
+BANNED_CELLS := $(KIT_ECO)/banned_cells.txt
+ECO_FROZEN := $(ECO_BUILD)/frozen.odb $(ECO_BUILD)/frozen.def $(ECO_BUILD)/synth.v
+ECO_DEF := $(ECO_BUILD)/1_kit_eco.def
+ECO_GDS := $(ECO_BUILD)/$(TOP).gds
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+KIT_FILES = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*.lib*) $(PLATFORM_DIR)/setRC.tcl \
+	$(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef))
+ECO_ENV = env BUILD=$(ECO_BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc THREADS=$(THREADS) \
+	PLATFORM_DIR=$(KIT_ECO)
+
+kit-release: $(BANNED_CELLS)
+
+$(ECO_STAMPS)/kit_release: FORCE
+	$(call stamp,scripts/kit_release.py $(KIT_FILES),--kit $(PLATFORM_DIR) --out $(KIT_ECO))
+
+$(BANNED_CELLS): $(ECO_STAMPS)/kit_release
+	python3 scripts/kit_release.py --kit $(PLATFORM_DIR) --out $(KIT_ECO) --jobs $(THREADS)
+
+$(ECO_STAMPS)/frozen: FORCE $(FROZEN_ODB) $(FROZEN_DEF) $(FROZEN_SYNTH)
+	$(call stamp,$(FROZEN_ODB) $(FROZEN_DEF) $(FROZEN_SYNTH),)
+
+$(ECO_FROZEN) &: $(ECO_STAMPS)/frozen
+	cp $(FROZEN_ODB) $(ECO_BUILD)/frozen.odb
+	cp $(FROZEN_DEF) $(ECO_BUILD)/frozen.def
+	cp $(FROZEN_SYNTH) $(ECO_BUILD)/synth.v
+
+# The stamp of the release stands for the whole copy of the kit.
+$(ECO_STAMPS)/1_kit_eco: FORCE $(ECO_BUILD)/frozen.odb $(BANNED_CELLS)
+	$(call stamp,$(ECO_BUILD)/frozen.odb $(ECO_STAMPS)/kit_release $(BANNED_CELLS) eco/1_kit_eco.tcl $(FLOW_SHARED) $(SDC) \
+		$(SDC_HELPER),$(ECO_ENV) $(ECO_LAYOUT) $(LAYOUT_VERSION))
+
+$(ECO_BUILD)/1_kit_eco.odb $(ECO_DEF) $(ECO_BUILD)/1_kit_eco.v &: $(ECO_STAMPS)/1_kit_eco
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_ENV) $(ECO_LAYOUT) $(ECO_BUILD)/logs/1_kit_eco.log eco/1_kit_eco.tcl
+
+$(ECO_STAMPS)/2_gds: FORCE $(ECO_DEF)
+	$(call stamp,$(ECO_DEF) eco/2_gds.tcl flow/gds_merge.py flow/settings.tcl,$(ECO_ENV) $(ECO_LAYOUT) $(LAYOUT_VERSION))
+
+$(ECO_GDS): $(ECO_STAMPS)/2_gds
+	$(ECO_ENV) $(ECO_LAYOUT) $(ECO_BUILD)/logs/2_gds.log eco/2_gds.tcl
+
+$(ECO_STAMPS)/check: FORCE $(ECO_DEF) $(ECO_BUILD)/frozen.def $(BANNED_CELLS)
+	$(call stamp,$(ECO_DEF) $(ECO_BUILD)/frozen.def $(BANNED_CELLS) scripts/check_eco.py,)
+
+$(ECO_BUILD)/reports/check_eco.rpt: $(ECO_STAMPS)/check
+	python3 scripts/check_eco.py --banned $(BANNED_CELLS) $(ECO_BUILD)/frozen.def $(ECO_DEF) | tee $@
+
+eco: $(ECO_GDS) $(ECO_BUILD)/reports/check_eco.rpt
+
+signoff-eco: eco
+	signoff run $(ECO_SIGNOFF_CONFIG)
 
 # model and long tests
 model-check:
@@ -175,6 +263,6 @@ chain:
 	sh scripts/run_chain.sh
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_ECO)
 
 FORCE:

@@ -161,7 +161,9 @@ Resets
 
 Each reset input is active low and asynchronous.  Inside the block both its
 assertion and its release are synchronized to its own clock.  The minimum
-length is 8 cycles of the domain's clock.
+length of ``rst_reg_n`` is 8 ``clk_reg`` cycles (32 ns), and that of
+``rst_core_n`` is 40 ``clk_core`` cycles (36.2 ns), because the core reset
+must also outlast the register side's synchronizer when both start together.
 
 A port's ready, valid and acknowledge outputs fall at the fourth or fifth
 rising edge after the reset input falls, and the logic behind them is reset

@@ -362,7 +362,7 @@ port reset   3 or 4 edges after the input falls     3 or 4 edges after the input
 logic reset  one edge after the port reset          one edge after the port reset
 release      logic 3 or 4 edges after the input     logic 3 or 4 edges after the input
              rises, port one edge later             rises, port one edge later
-minimum      8 clk_core cycles                      8 clk_reg cycles
+minimum      40 clk_core cycles (36.2 ns)           8 clk_reg cycles (32 ns)
 length
 ===========  =====================================  =====================================
 
@@ -376,6 +376,12 @@ path while they are idle.  The logic reset is ORed into every gate's enable,
 because a gated flop with a synchronous reset would otherwise never see the
 edge that resets it.  The minimum length covers the synchronizer, the two
 reset stages and at least two running edges with the logic reset asserted.
+The core reset also clears the core side of the register handshake, whose
+request flop is on ``clk_reg``.  When both resets start together, as at
+power-up, that flop is cleared only after the register side's synchronizer,
+up to 5 ``clk_reg`` edges.  The core reset therefore lasts at least 40
+``clk_core`` cycles, so that the core never leaves reset while an unreset
+request can still reach it.
 
 A core reset alone clears the user table, the registers, both banks' state
 and every pass in flight.  The symbol being received or sent is abandoned,

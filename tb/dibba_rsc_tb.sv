@@ -31,6 +31,10 @@ module dibba_rsc_tb;
 
   // A port's outputs fall by the fifth edge after its reset input falls, so they are low from the sixth edge on.
   // The port opens at the fifth edge after the input rises at the earliest.
+  // The core reset also clears the core side of the register handshake, whose request comes from clk_reg, so its
+  // minimum length covers the register side's synchronizer.
+  localparam integer CORE_RESET_MINIMUM = 40;
+  localparam integer REG_RESET_MINIMUM = 8;
   localparam integer CLOSED_AFTER_FALL = 6;
   localparam integer CLOSED_AFTER_RISE = 4;
 
@@ -962,7 +966,7 @@ module dibba_rsc_tb;
               @(posedge clk_core);
             repeat (offset) @(posedge clk_core);
             #(CORE_RESET_DELAY);
-            pulse_core_reset(8);
+            pulse_core_reset(CORE_RESET_MINIMUM);
           end
         join
         @(negedge clk_reg);
@@ -1002,7 +1006,7 @@ module dibba_rsc_tb;
               @(posedge clk_reg);
             repeat (offset) @(posedge clk_reg);
             #(REG_RESET_DELAY);
-            pulse_reg_reset(8);
+            pulse_reg_reset(REG_RESET_MINIMUM);
           end
         join
         @(negedge clk_reg);
@@ -1149,7 +1153,7 @@ module dibba_rsc_tb;
     $display("run: test %s reset %s stall %0d seed %0d clk_core %0.6f ns", test_name, reset_mode, stall, seed, core_period);
 
     if (reset_mode == "none") begin
-      initial_reset(16, 16);
+      initial_reset(48, 16);
       run_ops();
     end else begin
       if (case_has_descriptors || case_symbols == 0) begin
@@ -1157,19 +1161,19 @@ module dibba_rsc_tb;
         finish_bench();
       end
       if (reset_mode == "core") begin
-        initial_reset(16, 16);
-        reset_episode(1'b1, 1'b0, 12, 12, 0, 2);
+        initial_reset(48, 16);
+        reset_episode(1'b1, 1'b0, 48, 12, 0, 2);
       end else if (reset_mode == "reg") begin
-        initial_reset(16, 16);
+        initial_reset(48, 16);
         reset_episode(1'b0, 1'b1, 12, 12, 0, 0);
       end else if (reset_mode == "min") begin
-        initial_reset(8, 8);
+        initial_reset(CORE_RESET_MINIMUM, REG_RESET_MINIMUM);
         check_reset_values("after the first reset");
-        reset_episode(1'b1, 1'b0, 8, 8, 0, 0);
-        reset_episode(1'b0, 1'b1, 8, 8, 1, 0);
-        reset_episode(1'b1, 1'b1, 8, 8, 2, 1);
+        reset_episode(1'b1, 1'b0, CORE_RESET_MINIMUM, REG_RESET_MINIMUM, 0, 0);
+        reset_episode(1'b0, 1'b1, CORE_RESET_MINIMUM, REG_RESET_MINIMUM, 1, 0);
+        reset_episode(1'b1, 1'b1, CORE_RESET_MINIMUM, REG_RESET_MINIMUM, 2, 1);
       end else if (reset_mode == "transfer") begin
-        initial_reset(16, 16);
+        initial_reset(48, 16);
         transfer_sweep();
         compaction_reads();
       end else begin
