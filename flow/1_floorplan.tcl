@@ -49,7 +49,7 @@ set ratio [expr {1.0 / $floorplan(height_over_width)}]
 set margin $floorplan(margin)
 set b [expr {2.0 * $margin * (1.0 + $ratio)}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * (4.0 * $margin * $margin - $core_target))) / (2.0 * $ratio)}]
-set column_height [expr {3 * $macro_height}]
+set column_height [expr {3 * $macro_height + 2 * $floorplan(tier_gap)}]
 set step [expr {5.0 / $dbu}]
 set die_width [expr {ceil($ratio * $die_height / $step) * $step}]
 while 1 {
@@ -117,22 +117,25 @@ set width(1) [expr {($demand(1) * $free_width * $core_height - $demand(2) * $emp
 set width(2) [expr {$free_width - $width(1)}]
 
 # macros
-# Columns stand in tiers that abut, with the height to spare split between bands along the south and north edges,
-# which leave the channel ends open to routes under the columns. Macro edges sit on the M4 track pitch so that
-# their pins meet the tracks.
+# Columns stand in tiers, with the height to spare split between bands along the south and north edges, which leave
+# the channel ends open to routes under the columns. Macro edges sit on the M4 track pitch so that their pins meet
+# the tracks. Tiers and the back-to-back columns B and C keep a small gap, because the macros' obstructions fill M1
+# to M4 up to their edges: abutted, the router met the wide-metal spacing between them, and between a macro and the
+# wire into the lowest pin of the one above.
 set track_pitch 0.048
 set column_x(A) [expr {ceil(($core_lx + $floorplan(port_strip)) / $site_width) * $site_width}]
 set column_x(B) [expr {round(($column_x(A) + $macro_width + $width(1)) / $site_width) * $site_width}]
 set column_x(C) [expr {ceil(($column_x(B) + $macro_width + $floorplan(column_gap)) / $site_width) * $site_width}]
 set column_x(D) [expr {floor(($core_ux - $macro_width) / $site_width) * $site_width}]
-set column_y [expr {ceil(($core_ly + ($core_height - 3 * $macro_height) / 2) / $track_pitch) * $track_pitch}]
+set tier_pitch [expr {$macro_height + $floorplan(tier_gap)}]
+set column_y [expr {ceil(($core_ly + ($core_height - 3 * $tier_pitch + $floorplan(tier_gap)) / 2) / $track_pitch) * $track_pitch}]
 foreach {column side instances} $macro_columns {
     set orientation [expr {$side eq "east" ? "MY" : "R0"}]
     set tier 2
     foreach path $instances {
         if {$path ne ""} {
             set inst [find_macro $path]
-            set y [expr {$column_y + $tier * $macro_height}]
+            set y [expr {$column_y + $tier * $tier_pitch}]
             place_macro -macro_name [$inst getName] -location [list $column_x($column) $y] -orientation $orientation
             $inst setPlacementStatus FIRM
         }
@@ -164,6 +167,41 @@ foreach {column side instances} $macro_columns {
     }
 }
 
+# The bands above and below the columns take no cells, and lose their taps, which the legalizer would find under
+# a blockage. Cells that spilled there from the channels stood 20 um and more from their logic, and global routing
+# led their wires round the pin walls.
+set bands {}
+foreach {column side instances} $macro_columns {
+    set boxes [lmap path [lsearch -all -inline -not -exact $instances {}] {[find_macro $path] getBBox}]
+    set x0 [expr {[to_um [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]] - $floorplan(macro_halo)}]
+    set x1 [expr {[to_um [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] + $floorplan(macro_halo)}]
+    set y0 [to_um [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]]
+    set y1 [to_um [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+    lappend bands [list $x0 $core_ly $x1 $y0] [list $x0 $y1 $x1 $core_uy]
+}
+# The channel mouths in the same bands stay half empty, since every route between the channels and along the columns
+# turns there.
+foreach {channel pair} $channels {
+    lassign $pair west east
+    set x0 [expr {$column_x($west) + $macro_width + $floorplan(macro_halo)}]
+    set x1 [expr {$column_x($east) - $floorplan(macro_halo)}]
+    set y0 [to_um [tcl::mathfunc::min {*}[lmap band $bands {um [lindex $band 3]}]]]
+    set y1 [to_um [tcl::mathfunc::max {*}[lmap band $bands {um [lindex $band 1]}]]]
+    create_blockage -region [list $x0 $core_ly $x1 $y0] -max_density $floorplan(mouth_density)
+    create_blockage -region [list $x0 $y1 $x1 $core_uy] -max_density $floorplan(mouth_density)
+}
+foreach band $bands {
+    create_blockage -region $band
+    lassign [lmap value $band {um $value}] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq $floorplan(tap_cell)
+            && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 # pins
 proc port_order {a b} {
     regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> base_a bit_a
@@ -177,7 +215,10 @@ proc port_order {a b} {
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
 set placed_ports {}
 set die_height [to_um $die_height_dbu]
-foreach {edge layers patterns} $pin_edges {
+# The north ports feed the sequencer and the register port in channel 2. They stand from the middle of column C to
+# the middle of column D, so that they come down over channel 2 and the free bands above both columns, not in one
+# crowded strip at the channel's top.
+foreach {edge layers patterns where} $pin_edges {
     set names {}
     foreach pattern $patterns {
         set matched [lsort -command port_order [lsearch -all -inline -glob $ports $pattern]]
@@ -191,9 +232,14 @@ foreach {edge layers patterns} $pin_edges {
         set start [expr {$die_height - $pin_corner_keepout}]
         set span [expr {$die_height - 2 * $pin_corner_keepout}]
         set sign -1
-    } else {
+    } elseif {$where eq "edge"} {
         set start $pin_corner_keepout
         set span [expr {$die_width - 2 * $pin_corner_keepout}]
+        set sign 1
+    } else {
+        lassign $where west_column east_column
+        set start [expr {$column_x($west_column) + $macro_width / 2}]
+        set span [expr {$column_x($east_column) - $column_x($west_column)}]
         set sign 1
     }
     set count [llength $names]

@@ -5,36 +5,16 @@ read_stage 6_detail_place
 set block [ord::get_db_block]
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
-proc distance {pin inst} {
-    lassign [$pin getAvgXY] found ax ay
-    set box [$inst getBBox]
-    return [expr {abs($ax - ([$box xMin] + [$box xMax]) / 2) + abs($ay - ([$box yMin] + [$box yMax]) / 2)}]
-}
-
 # SRAM clocks off the tree
-# The tree builder would give the macros a branch of their own and clock them early. Each macro's clock pin is
-# taken off and later joins the leaf net of the nearest register on its clock.
-set neighbours {}
+# The tree builder would put the macros on a branch of their own and clock them far too early. Their clock pins are
+# taken off here and get a buffer each once the tree stands.
+set macro_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} {
-        continue
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        set pin [$inst findITerm $macro_clock_pin]
+        lappend macro_pins $pin [$pin getNet]
+        $pin disconnect
     }
-    set pin [$inst findITerm $macro_clock_pin]
-    set nearest ""
-    foreach iterm [[$pin getNet] getITerms] {
-        set other [$iterm getInst]
-        if {[[$other getMaster] isBlock] || ![[$other getMaster] isSequential]} {
-            continue
-        }
-        if {$nearest eq "" || [distance $pin $other] < [distance $pin $nearest]} {
-            set nearest $other
-        }
-    }
-    if {$nearest eq ""} {
-        error "no register shares the clock of [$inst getName]"
-    }
-    $pin disconnect
-    lappend neighbours $pin $nearest
 }
 
 set cts_args [list -buf_list $cts(buffers) -root_buf $cts(root_buffer)]
@@ -42,12 +22,175 @@ if {[info exists ::env(CTS_ARGS)]} {
     lappend cts_args {*}$::env(CTS_ARGS)
 }
 clock_tree_synthesis {*}$cts_args
-
-foreach {pin register} $neighbours {
-    $pin connect [[$register findITerm CLK] getNet]
-}
 estimate_parasitics -placement
 repair_clock_nets
+
+# early SRAM branches
+# SRAM inputs need about 55 ps of hold at every corner, so each macro sees the edge cts(macro_lead) before the mean of
+# the registers that feed it. Its clock pin gets a buffer beside it, fed from one of the tree nets above the registers
+# nearest to the pin: each is tried, and the one that brings the macro closest to that time is kept. Read data then
+# leaves the macro earlier, and the write and address paths give up the same time, which they have to spare.
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc feeding_registers {inst} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne $::macro_clock_pin} {
+            lappend pins $pin
+        }
+    }
+    set clocks {}
+    foreach pin [get_fanin -to $pins -flat -startpoints_only] {
+        if {[get_property $pin is_register_clock]} {
+            lappend clocks $pin
+        }
+    }
+    return $clocks
+}
+
+proc lead_target {inst} {
+    set arrivals [lmap clock [feeding_registers $inst] {get_property $clock arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::cts(macro_lead)}]
+}
+
+proc is_repeater {inst} {
+    return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![string match macro_clock_buffer_* [$inst getName]]}]
+}
+
+# registers whose clock comes from the port through buffers and inverters alone, with the nets above each
+proc ungated_registers {port} {
+    set found {}
+    set queue [list [list [[[ord::get_db_block] findBTerm $port] getNet] {}]]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue 0] net path
+        set queue [lrange $queue 1 end]
+        set path [linsert $path 0 $net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [list [$output getNet] $path]
+                    }
+                }
+            } elseif {[$inst findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $iterm $path
+            }
+        }
+    }
+    return $found
+}
+
+proc try_sources {inst buffer registers} {
+    set pin [$inst findITerm $::macro_clock_pin]
+    lassign [$pin getAvgXY] found px py
+    set near {}
+    foreach {iterm path} $registers {
+        lassign [$iterm getAvgXY] found x y
+        lappend near [list [expr {abs($x - $px) + abs($y - $py)}] $path]
+    }
+    set nets {}
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$::cts(macro_source_registers) - 1}]] {
+        foreach net [lindex $entry 1] {
+            if {$net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    set target [lead_target $inst]
+    set input [$buffer findITerm A]
+    set best ""
+    foreach net $nets {
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([get_property [sta_pin $pin] arrival_max_rise] - $target)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $net $error]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    return [lindex $best 1]
+}
+
+set branch_master [[ord::get_db] findMaster $cts(macro_buffer)]
+set registers [ungated_registers clk_core]
+set branches {}
+set index 0
+foreach {pin old_net} $macro_pins {
+    set inst [$pin getInst]
+    lassign [$pin getAvgXY] found px py
+    set box [$inst getBBox]
+    set gap [um [expr {$floorplan(macro_halo) + 0.5}]]
+    set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + $gap : [$box xMin] - $gap - [$branch_master getWidth]}]
+    set buffer [odb::dbInst_create $block $branch_master "macro_clock_buffer_$index"]
+    $buffer setLocation $x [expr {$py - [$branch_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+    }
+    try_sources $inst $buffer $registers
+    lappend branches $inst $buffer
+    incr index
+}
+set_dont_touch [lmap {inst buffer} $branches {get_cells [$buffer getName]}]
+
+# The registers move with every repair of setup, so a branch whose lead is then off by more than
+# cts(macro_lead_tolerance) tries its sources again.
+proc rebalance {branches} {
+    set registers [ungated_registers clk_core]
+    estimate_parasitics -placement
+    foreach {inst buffer} $branches {
+        set arrival [get_property [sta_pin [$inst findITerm $::macro_clock_pin]] arrival_max_rise]
+        if {abs($arrival - [lead_target $inst]) > $::cts(macro_lead_tolerance)} {
+            unset_dont_touch [get_cells [$buffer getName]]
+            try_sources $inst $buffer $registers
+            set_dont_touch [get_cells [$buffer getName]]
+        }
+    }
+}
+
+# clk_reg delay
+# In shift mode one tester clock drives both ports, and the register port's crossings into clk_core are timed as
+# ordinary paths, so a tree far earlier than clk_core's fails their hold by its whole lead. Buffers at the clk_reg
+# root delay its tree to the mean latency of clk_core's registers at the slow corner.
+proc mean_register_latency {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set port [$block findBTerm $cts(delayed_clock)]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set location [list [to_um [$port_box xMin]] [expr {[to_um [$port_box yMin]] - $cts(delay_offset)}]]
+set delay_buffers {}
+estimate_parasitics -placement
+while {[mean_register_latency clk_core] - [mean_register_latency $cts(delayed_clock)] > $cts(delay_tolerance)} {
+    set buffer [insert_buffer -buffer_cell $cts(delay_buffer) -net [get_nets -of_objects [get_ports $cts(delayed_clock)]] \
+        -location $location -buffer_name clock_delay -net_name clock_delay_net]
+    lappend delay_buffers [get_full_name $buffer]
+    estimate_parasitics -placement
+}
+if {[llength $delay_buffers] > 0} {
+    set_dont_touch [get_cells $delay_buffers]
+}
 
 # timing behind the tree
 set ::clock_tree_built 1
@@ -55,7 +198,13 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
+rebalance $branches
+report_hold_ends 7_cts $cts(hold_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
+set shift_loaded [read_shift_mode]
+if {$shift_loaded} {
+    puts "shift hold buffers: [repair_shift_hold $cts(hold_margin) $cts(shift_hold_rounds) -placement]"
+}
 
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/reports/7_cts.placement.rpt
@@ -64,8 +213,22 @@ estimate_parasitics -placement
 report_stage 7_cts
 report_clock_skew -digits 1 > $build_dir/reports/7_cts.skew.rpt
 report_clock_pins 7_cts
-if {[read_shift_mode]} {
-    estimate_parasitics -placement
+
+set out [open $build_dir/reports/7_cts.macro_clocks.rpt w]
+puts $out [format "%-44s %9s %9s %9s %9s" macro "slow" "lead" "fast" "lead"]
+foreach {inst buffer} $branches {
+    set pin [sta_pin [$inst findITerm $macro_clock_pin]]
+    set registers [feeding_registers $inst]
+    set line [format "%-44s" [$inst getName]]
+    foreach side {max min} {
+        set mean [expr {[tcl::mathop::+ {*}[lmap clock $registers {get_property $clock arrival_${side}_rise}]] / [llength $registers]}]
+        set arrival [get_property $pin arrival_${side}_rise]
+        append line [format " %9.1f %9.1f" $arrival [expr {$mean - $arrival}]]
+    }
+    puts $out $line
+}
+close $out
+if {$shift_loaded} {
     report_shift_hold 7_cts
 }
 

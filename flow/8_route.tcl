@@ -10,14 +10,21 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# A few gcell edges around the empty slot stay over capacity after the last round of the global router. The detailed
-# router settles them, and its violation count is the verdict.
-global_route -allow_congestion -congestion_report_file $build_dir/reports/8_route.congestion.rpt
+# Without -allow_congestion the first route stops the stage where an edge is left with no free track. Its report of
+# edges over the adjusted capacity is the figure of the run record.
+global_route -verbose -congestion_report_file $build_dir/reports/8_route.congestion.rpt
 
-global_route -start_incremental
+# repair on global routes
+# The repair's few buffers may leave a track or two over the adjusted capacity where a route could already take
+# them, so the update accepts that.
+global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
+set shift_loaded [read_shift_mode]
+if {$shift_loaded} {
+    puts "shift hold buffers: [repair_shift_hold $cts(hold_margin) $cts(shift_hold_rounds) -global_routing]"
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose -report_file_name $build_dir/reports/8_route.placement.rpt

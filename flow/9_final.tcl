@@ -12,13 +12,20 @@ check_placement -verbose -report_file_name $build_dir/reports/9_final.placement.
 write_stage 9_final
 
 # extracted timing
+# The constraints take their port budgets from the mean clock arrival, so they are read again on the extracted
+# wires, and the parasitics after them, since the constraints set the port loads.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_final.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $build_dir/9_final.spef
 report_stage 9_final
 report_clock_skew -digits 1 > $build_dir/reports/9_final.skew.rpt
 report_clock_pins 9_final
+# The shift scenes are new, so they get the parasitics again.
 if {[read_shift_mode]} {
+    read_spef $build_dir/9_final.spef
     report_shift_hold 9_final
 }
 

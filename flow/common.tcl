@@ -32,7 +32,10 @@ proc read_libraries {} {
     }
 }
 
+# The functional constraints get a mode of their own, since the first mode named later would replace the default
+# mode and drop them.
 proc read_constraints {} {
+    set_mode func
     read_sdc $::env(SDC)
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer $::cts(wire_layer)
@@ -52,17 +55,45 @@ proc write_stage {stage} {
 }
 
 # shift mode
-# Scan shift is timed as a mode of its own at the fast corner, for hold on the chains.
+# Scan shift is timed as a mode of its own at both corners, for hold on the chains and on the register port's
+# crossings, which shift times as ordinary paths.
 proc read_shift_mode {} {
     if {![info exists ::env(SHIFT_SDC)]} {
         return 0
     }
     read_sdc -mode shift $::env(SHIFT_SDC)
     define_scene shift_fast -mode shift -liberty [library_files fast]
+    define_scene shift_slow -mode shift -liberty [library_files slow]
     set_mode shift
     set_propagated_clock [all_clocks]
-    set_mode default
+    set_mode func
     return 1
+}
+
+# Shift times the register port's crossings, which the functional constraints leave out. The few ends of shift that
+# miss the margin once functional hold is repaired get buffers in front of them, one a round; a repair over both
+# modes padded thousands of ends that already met.
+proc repair_shift_hold {margin rounds parasitics} {
+    set_mode shift
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics $parasitics
+        set missing {}
+        foreach pin [all_registers -data_pins] {
+            if {[get_property $pin slack_min] < $margin} {
+                lappend missing $pin
+            }
+        }
+        if {[llength $missing] == 0} {
+            break
+        }
+        foreach pin $missing {
+            insert_buffer -buffer_cell $::floorplan(hold_buffer) -load_pins $pin -buffer_name shift_hold -net_name shift_hold_net
+            incr added
+        }
+    }
+    set_mode func
+    return $added
 }
 
 proc report_shift_hold {stage} {
@@ -273,4 +304,29 @@ proc channel_boxes {} {
         dict set boxes $channel $region
     }
     return $boxes
+}
+
+# hold ends by kind
+# Ends that miss hold, or meet it by less than the margin, are counted as SRAM inputs, scan inputs or others, which
+# tells where the hold buffers of the next repair go.
+proc report_hold_ends {stage margin} {
+    set file $::build_dir/reports/$stage.hold_ends.rpt
+    report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1 > $file
+    set count [dict create sram 0 scan 0 other 0]
+    set worst [dict create sram 0.0 scan 0.0 other 0.0]
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin cell slack] || $slack >= $margin} {
+            continue
+        }
+        set kind [expr {$cell eq $::macro_master ? "sram" : [string match */SI $pin] ? "scan" : "other"}]
+        dict incr count $kind
+        dict set worst $kind [expr {min([dict get $worst $kind], $slack)}]
+    }
+    close $in
+    set out [open $::build_dir/reports/$stage.hold_summary.rpt w]
+    dict for {kind number} $count {
+        puts $out [format "%-6s ends under %.1f ps: %6d, worst %.1f ps" $kind $margin $number [dict get $worst $kind]]
+    }
+    close $out
 }

@@ -31,7 +31,8 @@ set floorplan(height_over_width) 1.4
 set floorplan(margin) 1.0
 set floorplan(port_strip) 4.0
 set floorplan(macro_halo) 1.0
-set floorplan(column_gap) 0.0
+set floorplan(column_gap) 0.108
+set floorplan(tier_gap) 0.192
 set floorplan(channel_density_tolerance) 0.05
 set floorplan(tap_distance) 25
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
@@ -40,6 +41,7 @@ set floorplan(hold_buffers_per_net) 5
 set floorplan(hold_buffer) BUFx2_ASAP7_75t_R
 set floorplan(pin_edge_room) 3.0
 set floorplan(pin_edge_density) 50
+set floorplan(mouth_density) 40
 
 # macro columns, west to east: column, side that its pins face, instances from the top tier down
 set macro_columns {
@@ -54,23 +56,26 @@ set channels {1 {A B} 2 {C D}}
 # takes the rest, and cells that no pattern fits
 # Channel 1 takes three lanes, the tap array's shared registers and the symbol buffer's read path, so that at equal
 # density it is wide enough for the pin traffic of columns A and B; at two lanes it came out 13.6 um wide and its ends
-# overflowed in global routing.
+# overflowed in global routing. The step's selection of phase and ramp stays in channel 2 beside the regenerator, so
+# that only the 48 selected bits cross the columns and not the 384 of all users.
 set channel_share {
     {^u_ingest/} 1.0
     {^u_egress/} 1.0
     {^u_tap_array/gen_lane\[[012]\]/} 1.0
     {^u_tap_array/gen_lane} 0.0
+    {^u_tap_array/(current|select)_(phase|ramp|occupied)} 0.0
     {^u_tap_array/} 1.0
     {^u_symbol_buffer/gen_column\[[01]\]/} 1.0
     {^u_symbol_buffer/gen_column} 0.0
     {^u_symbol_buffer/} 1.0
 }
 
-# pins by edge, layers alternating, ports in order from the north-west corner
+# pins by edge, layers alternating, ports in order from the north-west corner, over the whole edge or from the
+# middle of one column to the middle of another
 set pin_edges {
-    west {M4 M6} {in_* out_*}
-    north {M5 M7} {clk_core rst_core_n desc_* clk_reg rst_reg_n reg_*}
-    south {M5 M7} {test_mode scan_en scan_in* scan_out*}
+    west {M4 M6} {in_* out_*} edge
+    north {M5 M7} {clk_core rst_core_n desc_* clk_reg rst_reg_n reg_*} {C D}
+    south {M5 M7} {test_mode scan_en scan_in* scan_out*} edge
 }
 set pin_corner_keepout 5.0
 
@@ -93,7 +98,8 @@ set bump(feeds_along_strap) 3
 
 # placement
 set place(density) 0.62
-set place(seed) 1
+set place(seed) 2
+set place(port_buffer) BUFx2_ASAP7_75t_R
 
 # scan
 set scan(chains) 8
@@ -115,7 +121,21 @@ set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts(root_buffer) BUFx24_ASAP7_75t_R
 set cts(wire_layer) M5
 set cts(max_slew) 60
-set cts(hold_margin) 10
+# Hold is padded to this margin at the fast corner. Most ends under it are scan inputs between neighbouring flops,
+# where the 5% clock derate alone takes about 20 ps, so each point of margin costs a few hundred buffers.
+set cts(hold_margin) 5
+set cts(shift_hold_rounds) 8
+# SRAM clock pins hang on buffers of their own, cts(macro_lead) ps ahead of the registers that feed them at the slow
+# corner, each fed from a tree net above the registers nearest to it.
+set cts(macro_buffer) BUFx8_ASAP7_75t_R
+set cts(macro_lead) 70
+set cts(macro_source_registers) 4
+set cts(macro_lead_tolerance) 10
+# The clk_reg tree is delayed at its root to clk_core's mean latency, to within the tolerance.
+set cts(delayed_clock) clk_reg
+set cts(delay_buffer) BUFx4_ASAP7_75t_R
+set cts(delay_offset) 3.0
+set cts(delay_tolerance) 12
 
 # routing
 set route(signal_layers) M2-M7

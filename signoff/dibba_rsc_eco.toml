@@ -1,4 +1,4 @@
-include = "signoff/dibba_rsc.limits.toml"
+include = ["signoff/dibba_rsc.limits.toml", "signoff/dibba_rsc.power.toml"]
 design = "design.json"
 
 # Both shift clocks come from one tester clock. In func the SDC bounds the paths between them as crossings.
