@@ -14,7 +14,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/func.sdc constraints/shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
-FLOW_SHARED := $(filter-out flow/check_% $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
+FLOW_SHARED := $(filter-out flow/check_% flow/picture.tcl $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
 
@@ -123,6 +123,10 @@ route: $(call stage_or_missing,$(ROUTE_STAGE),route,odb)
 final: $(FINAL_DEF)
 gds: $(if $(GDS_SCRIPT),$(GDS),missing-gds)
 views: $(if $(VIEWS_SCRIPT),$(VIEWS),missing-views)
+
+# The picture of the routed layout in doc/ is drawn from the final DEF.
+picture: $(FINAL_DEF)
+	env DEF=$(FINAL_DEF) PNG=doc/layout.png $(PICTURE) flow/picture.tcl
 
 floorplan-check: $(PLACED_DEF)
 	$(LAYOUT_ENV) PLACED=$(BUILD)/$(PLACE_STAGE).odb $(LAYOUT) -log $(BUILD)/logs/check_floorplan.log \

@@ -150,21 +150,43 @@ for {set i 0} {$i < $scan(chains)} {incr i} {
     set stripe [lrange $ordered [expr {$i * $count / $scan(chains)}] [expr {($i + 1) * $count / $scan(chains) - 1}]]
     set half [expr {[llength $stripe] / 2}]
     set walked [concat [walk [lrange $stripe 0 [expr {$half - 1}]] 1] [walk [lrange $stripe $half end] 0]]
-    # One domain follows the other, so a chain changes clock at most once.
-    set chain {}
-    foreach clock $scan(clocks) {
-        foreach inst $walked {
-            if {[dict get $domain $inst] eq $clock} {
-                lappend chain $inst
-            }
+    # The scan ports are timed on scan(output_clock), so a chain starts and ends in that domain, and the other
+    # domain's flops sit in the middle, with a lockup latch at each change of clock.
+    set port_flops {}
+    set other_flops {}
+    foreach inst $walked {
+        if {[dict get $domain $inst] eq $scan(output_clock)} {
+            lappend port_flops $inst
+        } else {
+            lappend other_flops $inst
         }
     }
+    set middle [expr {[llength $port_flops] / 2}]
+    set chain [concat [lrange $port_flops 0 [expr {$middle - 1}]] $other_flops [lrange $port_flops $middle end]]
     set k [expr {[llength $chain] - 1}]
     while {$k > 0 && [dict exists $first_stage [lindex $chain $k]]} {
         incr k -1
     }
     set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
     lappend chains $chain
+}
+
+# synchronizer second stages
+# A first stage may feed nothing but its own second stage, so the second stage is moved to follow it in the chain,
+# where it takes the first stage's output as its scan input too.
+set follower [dict create]
+foreach inst $flops {
+    lassign [data_source [[$inst findITerm D] getNet]] kind object
+    if {$kind eq "inst" && [dict exists $first_stage $object]} {
+        dict set follower $object $inst
+    }
+}
+dict for {first second} $follower {
+    set chains [lmap chain $chains {lsearch -all -inline -not -exact $chain $second}]
+    set chains [lmap chain $chains {
+        set at [lsearch -exact $chain $first]
+        expr {$at < 0 ? $chain : [linsert $chain [expr {$at + 1}] $second]}
+    }]
 }
 
 # stitching

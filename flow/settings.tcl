@@ -111,6 +111,7 @@ set scan(twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1
 set scan(lockup) DLLx1_ASAP7_75t_R
 set scan(output_buffer) BUFx2_ASAP7_75t_R
 set scan(clocks) {clk_core clk_reg}
+set scan(output_clock) clk_core
 set scan(asynchronous_inputs) {rst_core_n rst_reg_n}
 set scan(band) 10.0
 set scan(enable_buffer) BUFx4f_ASAP7_75t_R
