@@ -25,6 +25,9 @@ ECO_LAYOUT = $(LAYOUT) -log
 # mean arrival, and register clock pins within 60 ps of slew, which the tree meets at the slow corner.
 CTS_ARGS = -max_skew 30 -max_slew 60
 
+# layout pictures
+PICTURE = env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+
 # equivalence
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
 EQUIVALENCE = eqcheck --config job.yaml
