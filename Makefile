@@ -68,8 +68,8 @@ STAGE_SCRIPTS := $(filter-out %_gds.tcl %_views.tcl,$(wildcard flow/[0-9]*_*.tcl
 STAGES := $(shell printf '%s\n' $(basename $(notdir $(STAGE_SCRIPTS))) | sort -n)
 last_stage = $(lastword $(filter $(1),$(STAGES)))
 FLOORPLAN_STAGE := $(call last_stage,%_floorplan %_pdn %_scan_swap)
-PLACE_STAGE := $(call last_stage,%_global_place %_scan_stitch)
-CTS_STAGE := $(call last_stage,%_detail_place %_cts)
+PLACE_STAGE := $(call last_stage,%_global_place %_scan_stitch %_detail_place)
+CTS_STAGE := $(call last_stage,%_cts)
 ROUTE_STAGE := $(call last_stage,%_route)
 FINAL_STAGE := $(call last_stage,%_final)
 
@@ -163,7 +163,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 ci: bench place equivalence early floorplan-check
 
