@@ -1,0 +1,25 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow that decided something; its record has
+the same number.  Setup is at the slow corner and hold at the fast one, on
+global routes unless the stage is the final one, where the wires are
+extracted.  Overflow is the first global route's tracks over the adjusted
+capacity, and the area counts standard cells without fill.
+
+===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
+run  record                      stage reached    WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC        area (um2)
+===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
+01   first layout                detailed route   -508.4     -4,684.8     -33.6       1,610     3,332      12,750.0
+02   early SRAM clock            global route     -214.5     -3,645.5     +10.1       436       --         12,200.7
+03   first route to the end      final            +11.9      0            +3.6        7         30         12,014.3
+04   bands above the columns     global route     +3.9       0            +4.9        14        --         12,136.8
+05   selection in channel 2      global route     +28.9      0            +6.2        0         --         11,813.8
+06   first clean route           final            +35.9      0            +6.4        0         0          11,813.8
+07   shift-mode hold             final            +29.6      0            +7.8        2         0          11,765.1
+===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
+
+Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
+only the symbol buffer narrowed, and runs 04 to 07 the netlist of commit
+3b3af9b.  Run 08 is the static drop estimate that kept the strap pitch, and
+has no row.
