@@ -393,6 +393,61 @@ so a write in flight when the register reset is asserted may or may not be
 done.  The outcomes of a core reset on an access in flight are given in the
 interface document.
 
+Floorplan
+---------
+
+The die is rectangular at exactly 1:1.4, and the core lies inside it with a
+margin of about 1 um.  Utilization is standard-cell area, with scan flops,
+over the core area less the macros, and starts at 56%.  The core area is
+therefore A_macro + A_std / 0.56, with A_macro = 11 x 33.25 x 84 =
+30,723 um2.  The synthesized netlist of commit 3b3af9b with scan flops has
+A_std = 10,581 um2, which gives the figures below (layout of commit d581b40).
+
+=====================  =================================================
+item                   value
+=====================  =================================================
+die                    190.105 x 266.147 um (1:1.4000)
+core                   188.028 x 264.060 um, 49,651 um2
+starting utilization   55.90%
+macro columns          A at x 5.08, B at 56.11, C at 89.48, D at 155.79 um
+channel 1 (A to B)     17.79 um, 4,911 um2 of cells, and the empty slot of B
+channel 2 (C to D)     33.13 um, 5,671 um2 of cells
+starting density       68.2% in both channels
+=====================  =================================================
+
+The macros stand unrotated (R0 or MY) in four columns of three tiers, 252 um
+high, with the pins of A and B facing channel 1 and those of C and D facing
+channel 2.  Column B holds bank 0's ram3 and ram4 with its middle slot empty,
+and column D holds bank 1's ram3 and ram4 with the profile macro between
+them.  Each channel's width comes from the cell area of the units assigned to
+it, the SRAM interface registers and room for hold buffers at the pin edges
+included, so that both start at one density.  Channel 1 takes the ingest,
+the egress, three of the four lanes and the symbol buffer's shared read path,
+and channel 2 the fourth lane, the user selection, the regenerator, the
+windowing, the sequencer and the register port.  The west ports enter
+channel 1 over column A, and the north ports enter from the middle of column
+C to the middle of column D.  The bands above and below the columns are
+blocked to cells, and the channel mouths are kept at 40% density, because
+every route between the channels and along the columns passes there.
+
+The SRAM clock pins hang on buffers of their own, about 70 ps ahead of the
+registers that feed them at the slow corner, so the 55 ps of SRAM input hold
+needs few buffers.  The ``clk_reg`` tree is delayed at its root to the mean
+latency of ``clk_core``, because in ``shift`` both clocks come from one
+tester clock.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps of 0.12 um on a 2.16 um pitch, M6
+straps of 0.288 um on a 4.8 um pitch, M7 straps for the via stacks, and an M8
+and M9 mesh.  Each macro gets M5 straps over its M4 supply pins.  The bumps
+of each rail stand on a 50 um pitch with the rails interleaved, each a set of
+feed points under a 16 um pad on M9 (``scripts/power_sources.py``).  A drop
+estimate per bump column at 94 mW, before the grid was frozen, gave 1.17% on
+VDD and 0.78% on VSS, worst at the column over channel 2, so the straps were
+kept at these widths.
+
 Test and scan
 -------------
 
@@ -402,3 +457,12 @@ other in length, with a lockup latch where a chain passes from one clock to
 the other.  No chain ends on a synchronizer's first stage.  In ``shift`` mode
 both clocks run at 100 MHz and every clock gate is open, because its test
 enable follows ``test_mode`` or ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d581b40, whose layout went through the whole
+sign-off.  The measured standard-cell area with scan flops is 10,581 um2,
+which sets the outline of the Floorplan section.  A later change of the RTL
+needs a reason from a report, a review or a failing test, and its record in
+the runs folder names that reason.  The kit-update ECO changes no RTL.
