@@ -36,6 +36,13 @@ cells, standard-cell area                   74,577        74,131, 11,765.1 um2
 passed all seven groups on this layout.  The port skew, registers on port
 paths against the mean clock arrival, came within 1.4 ps of its 30 ps limit.
 
+The same flow after the scan chains were made to start and end in
+``clk_core`` (commit d581b40) gave 6 tracks of overflow in the first route, 0
+violations, +27.6 ps of setup and +4.8 ps of hold in the final stage, and
+74,236 cells of 11,791.2 um2.  Sign-off passed the same seven groups, with
+setup +31.9 ps at SS, hold +5.3 ps (shift, FF), clock-pin slew 42.6 ps and
+port skew 26.5 ps.
+
 .. image:: 07_shift_hold_rudy.png
 .. image:: 07_shift_hold_placement.png
 

@@ -17,6 +17,7 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 05   selection in channel 2      global route     +28.9      0            +6.2        0         --         11,813.8
 06   first clean route           final            +35.9      0            +6.4        0         0          11,813.8
 07   shift-mode hold             final            +29.6      0            +7.8        2         0          11,765.1
+07   same, chains in clk_core    final            +27.6      0            +4.8        6         0          11,791.2
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
