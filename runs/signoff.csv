@@ -1,0 +1,19 @@
+name,figure,value
+dibba_rsc,bench_re_cycles,32.201
+dibba_rsc,bench_symbol_us,279.526
+dibba_rsc,bench_turnaround_cycles_0,309134
+dibba_rsc,bench_turnaround_us_0,279.526
+dibba_rsc,cell_area_um2,11791.9
+dibba_rsc,core_area_um2,49650.7
+dibba_rsc,die_area_um2,50595.9
+dibba_rsc,excepted_endpoints,194
+dibba_rsc,exceptions,10
+dibba_rsc,hold_slack_ns,0.005312
+dibba_rsc,max_delays_ns,0.904224
+dibba_rsc,period_ns,0.904224
+dibba_rsc,power_mw,116.08
+dibba_rsc,setup_slack_ns,0.031887
+dibba_rsc,synth_cells,62746
+dibba_rsc,timed_endpoints,70428
+dibba_rsc,turnaround_us,344.99
+dibba_rsc,wire_length_um,822667
