@@ -75,3 +75,8 @@ max = 38.4
 figure = "turnaround_us"
 value = "max(bench_symbol_us, 2 * bench_symbol_us - 214.0625, 3 * bench_symbol_us - 500.0)"
 max = 360.0
+
+# outline at rtl freeze: macros plus the synthesized standard cells with scan flops at 56% utilization, 1 : 1.4
+[[goal]]
+figure = "die_area_um2"
+max = 50600.0
