@@ -327,6 +327,53 @@ so a word is read once for each of its REs.  In a pass the lanes need one RE
 every ceil(64 / LANES) cycles, and a pass-through subcarrier one a cycle,
 which is within the rate of one access a cycle.
 
+Size
+----
+
+The plan estimated about 50,000 standard cells at LANES = 4.  The
+synthesized netlist of the frozen RTL has 62,746 standard cells and 11
+macros at LANES = 4, the smallest value that the plan allows, and 74,252
+cells after placement, the tree and repair.  The table gives the cells by
+unit from the same synthesis with each unit kept as a module (``make
+synth-units``), which counts 63,343 in all, 0.9% more than the flat netlist,
+because nothing is shared across the units' edges.
+
+==================================  ========  =========  ==========
+unit                                estimate  cells      registers
+==================================  ========  =========  ==========
+tap array, with its lanes           26,000    33,220     7,817
+regenerator                         5,000     13,619     3,843
+windowing                           5,000     4,702      815
+sequencer and register port         5,000     5,241      1,409
+symbol buffer and profile           6,000     4,272      1,487
+ingest and egress                   4,000     2,257      716
+clock gates, reset and top          1,000     32         8
+total                               52,000    63,343     16,095
+==================================  ========  =========  ==========
+
+The clock gates are counted inside the units that own them, so the last row
+holds only the reset synchronizers and the top's cells.  The excess lies in
+the tap array and the regenerator, and has two causes.
+
+* Every register of the kit has an inverted output only, so synthesis adds
+  an inverter for about nine in ten registers.  The design has 14,695 such
+  inverters (INVx1), 7,495 of them in the tap array and 3,278 in the
+  regenerator, which the estimate did not count.  Without them the design
+  would have about 48,000 cells.
+* The regenerator keeps two descriptor sets for each of its eight slots,
+  the one in use and the one being set up for the next symbol, each of
+  about 100 bits, and a 32-bit phase and step, a 24-bit shift phase and an
+  11-bit index for each slot, so that every slot steps its sequence in one
+  cycle.  With the setup engine the unit has 3,843 registers, where the
+  estimate allowed about 5,000 cells for the whole unit.
+
+The tap array's accumulators are as planned (64 of 80 bits, 5,120
+registers).  Its other 2,697 registers are the operand, twiddle and
+multiplier pipeline of the four lanes and the sum across them, which the
+904.2 ps clock needs.  The design
+is neither cut nor padded to meet the estimate, and it stays below the
+specification's ceiling of 100,000 cells with a margin of 37%.
+
 Clocks, resets and modes
 ------------------------
 
