@@ -2,58 +2,390 @@ Integration notes
 =================
 
 These notes are for the chip team that places eight ``dibba_rsc`` blocks on
-the baseband die.  The ports, registers and transfer rules are in the
-interface document, and the function and sizes in the specification.
+the baseband die.  The block is one flat level of 190.105 x 266.147 um with
+eleven fakeram7_256x256 SRAMs.  The ports, registers and transfer rules are
+in the interface document, and the function and sizes in the specification.
+The kit-update ECO keeps the outline, the macros, the pins and the power grid
+of the frozen layout, so these notes hold for both, and the figures that
+differ are given for each.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the block from the final database into
-``build/dibba_rsc/views``.
+``make views`` writes the views of the frozen block from its final database
+into ``build/dibba_rsc/views``, and ``make views-eco`` those of the ECO into
+``build/dibba_rsc_eco/views``.  ``make signoff`` builds both.  No view is
+committed.  Each view is read back where it is written, and the target fails
+when one does not read cleanly.
 
-=====================  ============================================================
-view                   contents
-=====================  ============================================================
-GDS                    the merged layout, with the kit's cells and the macros' views
-LEF                    the block's abstract, pins on M4 to M7, obstructions to M7
-Liberty                a timing view at the slow, typical and fast corners, each
-                       written in a session of its own
-netlist                the final netlist with scan chains
-SPEF                   parasitics extracted from the final layout, per corner
-SDC                    the ``func`` and ``shift`` constraints of the block
-=====================  ============================================================
+=========================  ==================================================================
+view                       contents and how it is made
+=========================  ==================================================================
+``dibba_rsc.gds``          the merged layout that the sign-off judged, copied and compared
+                           byte for byte
+``dibba_rsc.lef``          the abstract from the final database, with the outline, 431 signal
+                           pins on M4 to M7, VDD and VSS as pins on their M9 straps, and
+                           every layer from M1 to M9 blocked over the outline outside the pins
+``dibba_rsc_slow.lib``,    timing models of the ``func`` mode at SS, TT and FF, each written
+``_typical.lib``,          in a session of its own with that corner's libraries alone, from
+``_fast.lib``              the extracted parasitics and the propagated clock tree
+``dibba_rsc.v``            the final netlist with the scan chains, fill, decap and tap cells
+``dibba_rsc.spef``         parasitics of the final layout; the kit's extraction rules hold
+                           one model, so one file serves the three corners
+``dibba_rsc_func.sdc``,    self-contained constraints of the two modes, written from the
+``dibba_rsc_shift.sdc``    timed session on the extracted layout
+``dibba_rsc.pins.csv``     the pin order, one pin a row (section Pin order)
+=========================  ==================================================================
+
+The read-back links the netlist, reads the SPEF against it and both SDC files,
+and fails on any warning or on a net that has loads and no parasitics.  A
+second session reads the LEF and the three Liberty files into a small top
+level that instantiates the block as a macro, checks that the LEF's pins are
+those of each Liberty file and that the supply pins are on M9, and times
+paths through the inputs, outputs and resets of both clocks at each corner.
+It was seen to fail on a LEF without one pin, a Liberty file without one
+pin, a SPEF without one net, an SDC that names a missing port and a GDS that
+differs.
+
+The hand-off SDC differs from the block's own constraints in these ways.
+
+* The block's SDC resolves each port budget against the mean clock arrival
+  with a helper of the sign-off command, which the chip team does not have.
+  The hand-off SDC states each port delay as a number, with
+  ``-reference_pin`` on the clock pin of the register nearest that mean.
+  The ``shift`` file uses the same pins as ``func``.
+* It sets ``set_propagated_clock`` on both clocks and states its units.
+* Each ``set_driving_cell`` names the buffer without a library, so that each
+  corner takes it from its own.
+* The comments, and with them the reasons for the exceptions, are not
+  written.  The reasons stand in the block's ``constraints/func.sdc``.
+
+The timing models are written from the hand-off ``func`` SDC without its
+driving cells, because the model would otherwise count the clock port's
+driver into every arc.  The models leave out the exceptions between the two
+clocks, which concern only crossings inside the block, and ``test_mode``,
+``scan_en`` and the reserved ``desc_data[47:29]`` carry no arc.  There is no
+model of the ``shift`` mode.
 
 Pins
 ----
 
-The west edge carries the two sample streams, on M4 and M6, because the
-front end abuts there.  The north edge carries the clocks, the resets, the
-descriptor stream and the register port, on M5 and M7.  The south edge
-carries the test controls and the scan ports, on M5 and M7.  Within an edge
-the pins follow the order of the flow's pin settings, which take the ports
-of each interface together from the north-west corner.  The DEF of the final
-layout is the reference for each pin's place.
+The west edge carries the two sample streams on M4 and M6, because the front
+end abuts there.  The north edge carries the clocks, the resets, the
+descriptor stream and the register port on M5 and M7, between the middle of
+macro column C and the middle of column D, where they enter channel 2.  The
+south edge carries the test controls and the scan ports on M5 and M7.  The
+east edge has no pins.  Within an edge the layers alternate from pin to pin,
+the ports of each interface stand together in the order of the flow's pin
+settings (``pin_edges`` in ``flow/settings.tcl``), and no pin lies within
+5 um of a corner.  The final DEF is the reference for each pin's place.
+
+Pin order
+---------
+
+The tables below are generated from the frozen layout's final DEF by
+``scripts/pin_order.py``.  The same script writes the order as a CSV file,
+one pin a row with its edge, order, port, direction, layer, centre in um and
+interface::
+
+    python3 scripts/pin_order.py build/dibba_rsc/final.def --csv pin_order.csv
+
+The ECO's layout has the same pin order.  The comparison below checks the
+names, edges, layers, order, centres and shapes of all signal pins and the
+shapes of the supply pins.  It prints the first difference and exits with a
+non-zero status if there is one::
+
+    python3 scripts/pin_order.py build/dibba_rsc/final.def --compare build/dibba_rsc_eco/1_kit_eco.def
+
+On the two final DEFs it reports the same 431 signal pins in the same order,
+on the same layers and at the same places, and the same supply pins.
+
+.. include:: pin_order.rst
 
 Clocks and resets
 -----------------
 
-``clk_core`` and ``clk_reg`` are asynchronous to each other in function.  In
-``shift`` both are driven from the tester at 10 ns and timed together.  Each
-reset is active low and may be asserted and released at any time, because
-both edges are synchronized inside.  The minimum lengths and what a reset of
-one domain does are given in the interface document.
+``clk_core`` runs at 1,105.92 MHz (904.224 ps) and ``clk_reg`` at 250 MHz,
+and in function the two are asynchronous to each other.  In ``shift`` both
+are driven from the tester at 10 ns in phase and timed together, so the top
+level must bring both pins from that one clock.
 
 The port budgets of the block count from the mean clock arrival at its port
 registers, so the top-level tree must deliver each clock to the block's clock
-pin with the latency that the block's timing view states.
+pin with the latency that the block's timing view assumes, given below.
+
+The table gives the mean arrival at the block's registers that the sign-off
+reports, which the port budgets count from, and the shortest and longest
+clock path inside the block that the timing models hold.  The shortest path
+of ``clk_core`` leads to the SRAM clock pins, which the tree clocks early on
+purpose.  All figures are in ps.
+
+========  ======  ============  ===============  ============  ===============
+clock     corner  frozen mean   frozen model     ECO mean      ECO model
+========  ======  ============  ===============  ============  ===============
+clk_core  SS      417.3         281.4 to 434.6   429.3         290.0 to 446.7
+clk_core  TT      307.6         211.6 to 320.6   316.7         218.2 to 329.8
+clk_core  FF      243.3         169.6 to 253.8   250.5         175.1 to 261.1
+clk_reg   SS      428.1         411.1 to 427.2   430.2         413.1 to 429.2
+clk_reg   TT      297.7         287.0 to 297.8   299.0         288.3 to 299.1
+clk_reg   FF      223.3         215.6 to 223.8   224.3         216.5 to 224.8
+========  ======  ============  ===============  ============  ===============
+
+The delays that the block allows outside its ports are those of the
+requirements, section Targets.  Each input is timed from a BUFx2_ASAP7_75t_R
+driver and each output into 5 fF, in both modes.
+
+=====================  =========================================  ==========  ======================
+interface              ports                                      clock       delay outside, ps
+=====================  =========================================  ==========  ======================
+ingest stream          ``in_*``                                   clk_core    0 to 360
+egress stream          ``out_*``                                  clk_core    0 to 360
+descriptor stream      ``desc_*``                                 clk_core    0 to 450
+register port          ``reg_*``                                  clk_reg     0 to 1,800
+scan                   ``scan_in``, ``scan_out``                  clk_core    0 to 360
+=====================  =========================================  ==========  ======================
+
+Each reset is active low and may be asserted and released at any time,
+because both edges are synchronized inside the block.  The block bounds the
+wire from each reset pin to the first stage of its synchronizer at one
+``clk_core`` period, so the top level has no timing to meet on the resets
+beyond their minimum lengths.  The clocks must run while a reset is
+asserted, because the functional flops have a synchronous reset and the
+minimum lengths below count edges of the reset's own clock.
+
+============  ==========  ==============  ===========================
+reset         clock       minimum length  at the functional clock
+============  ==========  ==============  ===========================
+rst_core_n    clk_core    40 cycles       36.2 ns
+rst_reg_n     clk_reg     8 cycles        32 ns
+============  ==========  ==============  ===========================
+
+The core reset is the longer one because the core must not leave reset
+while the register side's request flop, which the register reset clears only
+after its own synchronizer, can still reach it.  This matters when both
+resets start together, as at power-up.  What a reset of one domain does and
+when the ports close and open again are given in the interface document,
+section Resets.
 
 Power
 -----
 
-The block's supplies are VDD and VSS, fed from the chip's bumps on M9.  M8
-and M9 carry the block's mesh, and no top-level signal may use them over the
-block.  Each SRAM is counted at 4 mW, the figure of the requirements, because
-the fakeram views carry no power data that could replace it.  The static drop
-limit of 2.5% of the supply per rail is the block's whole budget, so a
-top-level grid that feeds it must add nothing on the block's rails, or the
-chip must share the limit between the levels.
+The block's supplies are VDD and VSS.  Its mesh on M8 and M9 covers the
+whole block, and its supply pins are the M9 straps, which the chip's bumps
+feed.
+
+=====  ==========  ==========  ==========  ==================================================
+layer  direction   width, um   pitch, um   use
+=====  ==========  ==========  ==========  ==================================================
+M1/M2  horizontal  0.018       rows        rails of the standard-cell rows
+M5     vertical    0.12        2.16        straps over the channels and over each macro's M4
+                                           supply pins
+M6     horizontal  0.288       4.8         straps across the channels
+M7     vertical    0.544       8.0         straps that carry the via stacks from M6 to M8
+M8     horizontal  1.6         8.0         mesh, 33 straps a net from x 2.2 to 187.9 um
+M9     vertical    1.6         8.0         mesh and block pins, 23 VDD and 24 VSS straps
+                                           from y 1.07 to 265.15 um
+=====  ==========  ==========  ==========  ==================================================
+
+The pitch is that of one net's straps.  On M8 and M9 the VDD and VSS straps
+alternate 4 um apart, with VDD on M9 at x = 7.026 + 8 i um and VSS at
+x = 3.026 + 8 i um.
+
+Feed points
+~~~~~~~~~~~
+
+The IR analysis assumed bumps on a 50 um pitch for each rail, with a 16 um
+pad on M9.  The two rails are offset by half a pitch in both directions, and
+the bumps nearest the block's centre stand 12.5 um from it in x and in y, VDD
+to the south-west and VSS to the north-east.  A bump whose pad would not lie
+wholly on the block is left out.  Each bump feeds the two M9 straps of
+its rail under its pad at three points spread along them, so each rail has 15
+bumps and 90 feed points.  ``scripts/power_sources.py`` derives the points
+from the DEF into ``signoff/dibba_rsc.power.toml``, and the analysis took each
+point as an ideal supply.  It gives the same points for the frozen and the
+ECO layout.
+
+====  ======================  =========================================
+rail  bump centres x, um      bump centres y, um
+====  ======================  =========================================
+VDD   32.55, 82.55, 132.55    20.57, 70.57, 120.57, 170.57, 220.57
+VSS   57.55, 107.55, 157.55   45.57, 95.57, 145.57, 195.57, 245.57
+====  ======================  =========================================
+
+The bump pattern of the die must feed the block at these points or at more
+of them.  With fewer, or with a top-level grid between the bumps and the
+block, the drop below no longer holds.  No VDD bump lies east of x 132.55,
+and the worst VDD drop is in column D, which the mesh feeds from the west.
+
+M8 and M9 above the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M8 and M9 carry the block's mesh over its whole area, as the requirements
+set (section Targets).  No top-level signal may use M8 or M9 above the block.
+A top-level supply wire may use them only on the block's M9 straps of its
+own net, which are the block's pins.  The M8 straps are not pins, so the
+block's abstract must show M8 as blocked over the whole block, and M9 as
+blocked outside its pins.
+
+Static drop
+~~~~~~~~~~~
+
+The IR analysis ran at the typical corner (0.7 V) with the power of the
+sign-off's workload.  The limit is 2.5% of the supply on each rail, given by
+the requirements (section Targets) for the block and the levels above it
+together, because their drops add.  The block's own drop leaves 1.13 points
+of the limit on VDD and 1.31 on VSS, so the levels above must add no more
+than that on the block's rails, or the chip must share the limit out between
+the levels in another way.
+
+=========  ==========  ====================================  ====================================
+layout     power, mW   VDD drop                              VSS drop
+=========  ==========  ====================================  ====================================
+frozen     116.08      1.37% (9.57 mV) in ``u_bank1_ram3``   1.19% (8.32 mV) in ``u_bank0_ram2``
+ECO        116.75      1.37% (9.59 mV) in ``u_bank1_ram3``   1.19% (8.34 mV) in ``u_bank0_ram2``
+=========  ==========  ====================================  ====================================
+
+The figures are estimates, because the SRAMs' power rests on their
+typical-only view and on the figure of the requirements, as the next section
+sets out.
+
+SRAM power figures
+------------------
+
+The eleven macros are single-port 256 x 256-bit SRAMs.  The symbol buffer
+holds one symbol in each of its two banks, in five macros a bank, and the
+profile macro holds the taps of windowing.  A column's ``we_in`` is shared by
+its macros, and a macro writes only in a cycle where its own ``ce_in`` is high
+too.
+
+==================================  ======  =============================================
+instance                            column  contents
+==================================  ======  =============================================
+``u_symbol_buffer/u_bank0_ram0``    A       bank 0, words 0 to 255 of a symbol
+``u_symbol_buffer/u_bank0_ram1``    A       bank 0, words 256 to 511
+``u_symbol_buffer/u_bank0_ram2``    A       bank 0, words 512 to 767
+``u_symbol_buffer/u_bank0_ram3``    B       bank 0, words 768 to 1,023
+``u_symbol_buffer/u_bank0_ram4``    B       bank 0, words 1,024 to 1,199
+``u_symbol_buffer/u_bank1_ram0``    C       bank 1, words 0 to 255
+``u_symbol_buffer/u_bank1_ram1``    C       bank 1, words 256 to 511
+``u_symbol_buffer/u_bank1_ram2``    C       bank 1, words 512 to 767
+``u_symbol_buffer/u_bank1_ram3``    D       bank 1, words 768 to 1,023
+``u_symbol_buffer/u_bank1_ram4``    D       bank 1, words 1,024 to 1,199
+``u_window/u_profile_ram``          D       two sets of 16 entries x 8 antennas, a word a
+                                            user and antenna
+==================================  ======  =============================================
+
+Accesses
+~~~~~~~~
+
+A symbol writes each of its 1,200 words once into its bank, and reads every
+RE once in each of its two passes on each antenna, which is 19,200 reads.
+Macros 0 to 3 of a bank therefore take 256 writes and 4,096 reads a symbol,
+and macro 4 takes 176 writes and 2,816 reads.  The profile macro takes one
+write for each active user on each antenna, which is 64 for a symbol of 8
+users, and one read for each PROFILE register read.
+
+The sustained rates below are those of the specification's throughput limit,
+derived from the RTL and the specification, section Throughput and
+turnaround.  It is three reference symbols of 8 users at the full window in
+each subframe of 1,105,920 cycles, with the symbols alternating between the
+banks, so each bank takes 1.5 symbols a subframe.  Register reads of the
+profile are left out.  The workload rates are those of the sign-off's power
+run, the testbench's workload of two symbols in 339,664 ``clk_core`` cycles,
+one in each bank (a DMRS symbol of eight 100-PRB users and an SRS symbol of
+one user, with four PROFILE reads).  They are the cycles with ``ce_in`` high
+in the activity that the power analysis used, split into reads and writes as
+above, and they agree exactly with the counts that the RTL gives.  Both banks
+show the same counts, because every pass reads all 1,200 REs of its antenna
+whatever the users.
+
+==================================  ===========  ===========  ===========  ===========
+instance                            sustained    sustained    workload     workload
+                                    reads a      writes a     reads a      writes a
+                                    cycle        cycle        cycle        cycle
+==================================  ===========  ===========  ===========  ===========
+``u_bank0_ram0``                    0.00556      0.000347     0.01206      0.000754
+``u_bank0_ram1``                    0.00556      0.000347     0.01206      0.000754
+``u_bank0_ram2``                    0.00556      0.000347     0.01206      0.000754
+``u_bank0_ram3``                    0.00556      0.000347     0.01206      0.000754
+``u_bank0_ram4``                    0.00382      0.000239     0.00829      0.000518
+``u_bank1_ram0``                    0.00556      0.000347     0.01206      0.000754
+``u_bank1_ram1``                    0.00556      0.000347     0.01206      0.000754
+``u_bank1_ram2``                    0.00556      0.000347     0.01206      0.000754
+``u_bank1_ram3``                    0.00556      0.000347     0.01206      0.000754
+``u_bank1_ram4``                    0.00382      0.000239     0.00829      0.000518
+``u_profile_ram``                   0            0.000174     0.0000118    0.000212
+==================================  ===========  ===========  ===========  ===========
+
+While a macro's part of a symbol is in use, the rates are higher than these
+averages.  At one beat a cycle the ingest writes a word every second cycle,
+and a pass reads one RE every 16 cycles over occupied subcarriers at
+LANES = 4 and one RE a cycle over subcarriers that pass through.
+
+Power by macro
+~~~~~~~~~~~~~~
+
+The power and IR analyses count each macro at about 7.1 mW.  Of this, 4 mW is
+the figure of the requirements (section Targets), which the sign-off
+configuration adds to each instance (``[power] macro_mw`` in
+``signoff/dibba_rsc.limits.toml``).  The other 3.1 mW is what the macro's
+Liberty view gives, a fixed 1.345 pJ at each clock edge (2.98 mW at
+1,105.92 MHz, whether the macro is accessed or not) and 0.129 mW of leakage.
+The view is characterized at the typical corner only, and its power does not
+depend on reads or writes, so it cannot replace the figure of the
+requirements, and the sign-off counts both.  The block's power is the
+figure ``power_mw`` of each layout's whole sign-off run.  Every figure in this
+table is an estimate.
+
+==================================  ==========  ==========  ===========  ============  ============
+instance                            Liberty,    added, mW   used in IR,  share of      share of
+                                    mW                      mW           frozen power  ECO power
+==================================  ==========  ==========  ===========  ============  ============
+``u_bank0_ram0``                    3.108       4.0         7.108        6.12%         6.09%
+``u_bank0_ram1``                    3.111       4.0         7.111        6.13%         6.09%
+``u_bank0_ram2``                    3.107       4.0         7.107        6.12%         6.09%
+``u_bank0_ram3``                    3.113       4.0         7.113        6.13%         6.09%
+``u_bank0_ram4``                    3.109       4.0         7.109        6.12%         6.09%
+``u_bank1_ram0``                    3.105       4.0         7.105        6.12%         6.09%
+``u_bank1_ram1``                    3.105       4.0         7.105        6.12%         6.09%
+``u_bank1_ram2``                    3.105       4.0         7.105        6.12%         6.09%
+``u_bank1_ram3``                    3.105       4.0         7.105        6.12%         6.09%
+``u_bank1_ram4``                    3.105       4.0         7.105        6.12%         6.09%
+``u_profile_ram``                   3.105       4.0         7.105        6.12%         6.09%
+all eleven                          34.18       44.0        78.18        67.35%        66.96%
+==================================  ==========  ==========  ===========  ============  ============
+
+The frozen layout's power is 116.08 mW, and the ECO's is 116.75 mW.  The
+ECO's figure for each macro is within 1 uW of the frozen one, because the
+view's power depends only on the clock and on the load of the macro's
+outputs, so only the shares differ.  In a resistive grid fed from fixed
+points each node's drop grows with every load current, so the drop at the
+requirements' 4 mW a macro alone is no larger than the drop given above.
+
+Not checked
+-----------
+
+- The SRAMs' power rests on the figure of the requirements and on the flat
+  clock energy of the typical-only view.  No view gives their power by read,
+  write or corner.
+- Power is that of the typical corner, from an activity run without cell
+  delays, so glitches are left out.  The workload keeps the tap array busy
+  nearly all the time, more than the sustained schedule does, so the
+  standard cells' power is somewhat pessimistic.
+- The drop is static, with ideal supplies at the assumed feed points.  The
+  bumps, the package and the top-level grid are not in it, and no dynamic
+  drop was analysed.
+- Current density in the mesh, the via stacks and at the feed points was not
+  checked.
+- Timing through the SRAMs is an estimate, because their timing view is
+  typical only and carries a 10% derate in both modes.
+- The skew between the two clock pins that ``shift`` can take was not
+  analysed, since the block times its scan paths between the domains with
+  both clocks in phase at its pins.
+- The abstract's pins are compared with the Liberty files' pins, not shape
+  by shape with the final DEF, and the macro read-back times a few paths at
+  each corner, not every pin.
+- The hand-off SDC files are read back at the slow corner only.
+- The layout rule check ran on part of the die's windows, and the SRAMs are
+  black boxes in it and in the layout-versus-schematic check, which traces
+  the metal to the cells' pins and extracts no devices.
