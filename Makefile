@@ -14,7 +14,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/func.sdc constraints/shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
-FLOW_SHARED := $(filter-out flow/check_% flow/picture.tcl $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
+FLOW_SHARED := $(filter-out flow/check_% flow/picture.tcl flow/views%.tcl $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
 
@@ -24,11 +24,9 @@ PLACED_DEF := $(BUILD)/placed.def
 PLACED_NETLIST := $(BUILD)/placed.v
 FINAL_DEF := $(BUILD)/final.def
 GDS := $(BUILD)/$(TOP).gds
-VIEWS_DIR := $(BUILD)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc _slow.lib _typical.lib _fast.lib)
 
 .PHONY: synth synth-units floorplan place cts route final gds views equivalence equivalence-synth bench early floorplan-check \
-	ci signoff kit-release eco signoff-eco model-check chain clean FORCE
+	ci signoff kit-release eco signoff-eco check-eco model-check chain clean FORCE
 
 # content stamps
 # A stamp holds a stage's settings and the sums of the files that it reads, and is rewritten only when these change.
@@ -64,7 +62,7 @@ synth-units:
 # Every numbered script in flow/ is a stage. In the order of its number each reads the database of the one before
 # (the first reads the netlist) and writes its own database and DEF under $(BUILD). The targets stop at the last
 # stage of their step, found by name, and the placed and final layouts are copied to names that do not change.
-STAGE_SCRIPTS := $(filter-out %_gds.tcl %_views.tcl,$(wildcard flow/[0-9]*_*.tcl))
+STAGE_SCRIPTS := $(filter-out %_gds.tcl,$(wildcard flow/[0-9]*_*.tcl))
 STAGES := $(shell printf '%s\n' $(basename $(notdir $(STAGE_SCRIPTS))) | sort -n)
 last_stage = $(lastword $(filter $(1),$(STAGES)))
 FLOORPLAN_STAGE := $(call last_stage,%_floorplan %_pdn %_scan_swap)
@@ -93,9 +91,7 @@ $(foreach stage,$(STAGES),\
 	$(eval previous := $(stage)))
 
 GDS_SCRIPT := $(wildcard flow/*_gds.tcl)
-VIEWS_SCRIPT := $(wildcard flow/*_views.tcl)
 $(if $(GDS_SCRIPT),$(eval $(call layout_step,$(GDS_SCRIPT),$(BUILD)/$(FINAL_STAGE).def,$(GDS))))
-$(if $(VIEWS_SCRIPT),$(eval $(call layout_step,$(VIEWS_SCRIPT),$(BUILD)/$(FINAL_STAGE).odb $(GDS),$(VIEWS))))
 
 # The stage writes its netlist beside its database, so one older than the database is stale.
 $(BUILD)/%.v: $(BUILD)/%.odb
@@ -122,7 +118,6 @@ cts: $(call stage_or_missing,$(CTS_STAGE),cts,odb)
 route: $(call stage_or_missing,$(ROUTE_STAGE),route,odb)
 final: $(FINAL_DEF)
 gds: $(if $(GDS_SCRIPT),$(GDS),missing-gds)
-views: $(if $(VIEWS_SCRIPT),$(VIEWS),missing-views)
 
 # The picture of the routed layout in doc/ is drawn from the final DEF.
 picture: $(FINAL_DEF)
@@ -167,33 +162,59 @@ early: $(PLACED_DEF)
 
 ci: bench place equivalence early floorplan-check
 
-signoff: $(GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory own-checks
+# The whole sign-off rebuilds both designs from the sources, runs the command on each, the own checks on each and
+# the views of each. Every step runs, and the target fails after the last one when any step failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := signoff-frozen own-checks eco signoff-eco own-checks-eco views views-eco
+.PHONY: signoff-frozen own-checks-eco
+signoff:
+	failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-frozen: $(GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # own checks
 # The sign-off command neither flushes the scan chains nor runs the four-state reset simulation, and it leaves some
-# targets unmeasured, so these checks cover them. All three run, and any one that fails fails the target.
-.PHONY: scan-shift reset-x targets-check own-checks
+# targets unmeasured, so these checks cover them, on each design. All run, and any one that fails fails the target.
 FINAL_NETLIST := $(call stage_or_missing,$(FINAL_STAGE),final,v)
 CHAIN_REPORT := $(BUILD)/reports/$(call last_stage,%_scan_stitch).chains.rpt
 CELL_LIBERTY := $(filter-out %/fakeram7_256x256.lib,$(LIBERTY))
 
-scan-shift: $(FINAL_NETLIST)
-	env SIMULATE="$(SIMULATE)" sh scripts/scan_shift.sh $< $(CHAIN_REPORT) $(BUILD)/scan_shift $(CELL_LIBERTY)
+# $(1) suffix of the targets, $(2) build folder, $(3) final stage, $(4) final DEF, $(5) kit, $(6) synthesized netlist,
+# $(7) the design's sign-off folder, $(8) further checks
+define own_checks
+.PHONY: scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) own-checks$(1)
+scan-shift$(1): $(2)/$(3).v
+	env SIMULATE="$$(SIMULATE)" sh scripts/scan_shift.sh $(2)/$(3).v $$(CHAIN_REPORT) $(2)/scan_shift \
+		$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
 
-reset-x: $(FINAL_NETLIST)
-	env SIMULATE="$(SIMULATE)" RANDOM_START="$(RANDOM_START)" RTL="$(RTL)" \
-		sh scripts/reset_x.sh $(BUILD)/reset_x $< $(CELL_LIBERTY)
+reset-x$(1): $(2)/$(3).v
+	env SIMULATE="$$(SIMULATE)" RANDOM_START="$$(RANDOM_START)" RTL="$$(RTL)" sh scripts/reset_x.sh $(2)/reset_x \
+		$(2)/$(3).v $$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
 
-targets-check: $(FINAL_DEF) $(SYNTH_NETLIST)
-	mkdir -p $(BUILD)/logs
-	python3 scripts/check_targets.py $(FINAL_DEF) $(LAYOUT_ENV) PLACED=$(FINAL_DEF) $(LAYOUT) \
-		-log $(BUILD)/logs/check_targets.log flow/check_floorplan.tcl
+targets-check$(1): $(4) $(6)
+	mkdir -p $(2)/logs
+	python3 scripts/check_targets.py $(4) env BUILD=$(2) NETLIST=$(6) PLATFORM_DIR=$(5) THREADS=$$(THREADS) \
+		PLACED=$(4) $$(LAYOUT) -log $(2)/logs/check_targets.log flow/check_floorplan.tcl
 
-own-checks:
-	failed=0; for check in scan-shift reset-x targets-check; do $(MAKE) --no-print-directory $$check || failed=1; done; \
-		exit $$failed
+# The crossing report is the sign-off's, so this check follows a whole run.
+crossing-paths$(1): $(2)/$(3).odb
+	mkdir -p $(2)/logs $(2)/reports
+	env BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=constraints/func.sdc STAGE=$(3) \
+		CROSSINGS=$(7)/crossings/crossings.tsv REPORT=$(2)/reports/crossing_paths.rpt \
+		$$(LAYOUT) -log $(2)/logs/crossing_paths.log flow/check_crossing_paths.tcl
+
+own-checks$(1):
+	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) $(8); do \
+		$$(MAKE) --no-print-directory $$$$check || failed=1; \
+	done; \
+	exit $$$$failed
+endef
 
 # kit-update eco
 # The late kit release is applied to a copy of the kit outside the repository, and the eco runs on a copy of the
@@ -255,7 +276,13 @@ $(ECO_BUILD)/reports/check_eco.rpt: $(ECO_STAMPS)/check
 eco: $(ECO_GDS) $(ECO_BUILD)/reports/check_eco.rpt
 
 signoff-eco: eco
-	signoff run $(ECO_SIGNOFF_CONFIG)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+check-eco: $(ECO_BUILD)/reports/check_eco.rpt
+
+$(eval $(call own_checks,,$(BUILD),$(FINAL_STAGE),$(FINAL_DEF),$(PLATFORM_DIR),$(SYNTH_NETLIST),build/signoff/$(TOP)))
+$(eval $(call own_checks,-eco,$(ECO_BUILD),1_kit_eco,$(ECO_DEF),$(KIT_ECO),$(ECO_BUILD)/synth.v,build/signoff/$(TOP)_eco,\
+	check-eco))
 
 # model and long tests
 model-check:
@@ -268,5 +295,8 @@ chain:
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_ECO)
+
+# hand-off views
+include flow/views.mk
 
 FORCE:
