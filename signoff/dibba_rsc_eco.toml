@@ -26,12 +26,13 @@ name = "FF"
 lib = ["build/kit_eco/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*"]
 rcx = "build/kit_eco/rcx_patterns.rules"
 
-# The ECO replaces and resizes cells and reroutes their nets. Ports, pins, the outline and the supply layers above
-# the signal layers stay as frozen. Placement is not kept, since every moved cell would need its name here: the
-# ECO's own check compares the macros, taps and the whole power grid with the frozen DEF instead.
+# The ECO replaces and resizes cells and reroutes their nets. Ports, pins, the outline, the clock tree and the supply
+# layers above the signal layers stay as frozen. Placement is not kept, since every moved cell would need its name
+# here, and the grid below M8 shares its layers with rerouted signal wires: the ECO's own check compares the macros,
+# taps and the whole power grid with the frozen DEF instead.
 [frozen]
 start = "build/dibba_rsc_eco/frozen.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 
 [[mode]]
