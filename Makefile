@@ -25,7 +25,7 @@ PLACED_NETLIST := $(BUILD)/placed.v
 FINAL_DEF := $(BUILD)/final.def
 GDS := $(BUILD)/$(TOP).gds
 
-.PHONY: synth synth-units floorplan place cts route final gds views equivalence equivalence-synth bench early floorplan-check \
+.PHONY: synth synth-units floorplan place cts route final gds views picture picture-eco equivalence equivalence-synth bench early floorplan-check \
 	ci signoff kit-release eco signoff-eco check-eco model-check chain clean FORCE
 
 # content stamps
@@ -122,6 +122,9 @@ gds: $(if $(GDS_SCRIPT),$(GDS),missing-gds)
 # The picture of the routed layout in doc/ is drawn from the final DEF.
 picture: $(FINAL_DEF)
 	env DEF=$(FINAL_DEF) PNG=doc/layout.png $(PICTURE) flow/picture.tcl
+
+picture-eco: $(ECO_DEF)
+	env DEF=$(ECO_DEF) PNG=doc/layout_eco.png PLATFORM_DIR=$(KIT_ECO) $(PICTURE) flow/picture.tcl
 
 floorplan-check: $(PLACED_DEF)
 	$(LAYOUT_ENV) PLACED=$(BUILD)/$(PLACE_STAGE).odb $(LAYOUT) -log $(BUILD)/logs/check_floorplan.log \

@@ -24,3 +24,11 @@ Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
 only the symbol buffer narrowed, and runs 04 to 07 the netlist of commit
 3b3af9b.  Run 08 is the static drop estimate that kept the strap pitch, and
 has no row.
+
+Records 09 to 11 follow the layout runs.  Record 09 is the whole sign-off of
+the kit-update ECO, record 10 the worst paths of the final sign-off of both
+layouts and the check of the crossings, and record 11 the run of ``make
+signoff`` from a clean checkout.  ``signoff.csv`` holds the main figures of
+the whole runs of both configurations, which the sign-off's record check
+compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts
+at synthesis, and ``verification.rst`` the bench, coverage and mutant runs.
