@@ -94,7 +94,12 @@ for the ECO, of which 78.18 mW is the eleven macros'.  Both figures rest on
 the macros' typical-only view and the requirements' 4 mW a macro, so they
 are estimates.
 
+.. image:: ../doc/layout.png
+   :width: 240
+
 .. image:: ../doc/layout_eco.png
    :width: 240
 
-The picture of the ECO's final layout was drawn by ``make picture-eco``.
+The pictures of the frozen and the ECO's final layout were drawn by ``make
+picture`` and ``make picture-eco``.  Run record 11 quotes the slack and drop
+lines of the release run, which gave the same figures.
