@@ -18,12 +18,17 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 06   first clean route           final            +35.9      0            +6.4        0         0          11,813.8
 07   shift-mode hold             final            +29.6      0            +7.8        2         0          11,765.1
 07   same, chains in clk_core    final            +27.6      0            +4.8        6         0          11,791.2
+09   kit-update ECO              final            +18.8      0            +7.1        --        0          11,989.7
+11   release, frozen design      final            +31.9      0            +5.3        6         0          11,791.9
+11   release, ECO                final            +18.8      0            +7.1        --        0          11,989.7
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
 only the symbol buffer narrowed, and runs 04 to 07 the netlist of commit
 3b3af9b.  Run 08 is the static drop estimate that kept the strap pitch, and
-has no row.
+has no row.  Rows 09 and 11 give the sign-off's figures of the final layouts.  The ECO
+repairs the routed database, so it has no first global route, and run 11
+rebuilt the layout of run 07's second row and its ECO from a clean checkout.
 
 Records 09 to 11 follow the layout runs.  Record 09 is the whole sign-off of
 the kit-update ECO, record 10 the worst paths of the final sign-off of both
