@@ -80,3 +80,8 @@ max = 360.0
 [[goal]]
 figure = "die_area_um2"
 max = 50600.0
+
+# release 1.1: workload power, about 22% below release 1.0's 116.08 mW, mostly from the SRAMs' ungated clock edges
+[[goal]]
+figure = "power_mw"
+max = 90.0
