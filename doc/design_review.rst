@@ -143,3 +143,94 @@ the interface document, section Resets.  The user table holds 8 entries in
 processing and 8 in setup at the limiting turnaround, and entries are released
 when their symbol's processing ends (specification, User table and
 descriptors).
+
+Release 1.1: SRAM clock gates
+-----------------------------
+
+The change of release 1.1, a clock gate on each SRAM enabled by its
+``ce_in`` (specification, Memories, Clocks, resets and modes, and Power), was
+reviewed before its RTL was committed, by a reviewer who had no part in it
+and worked from the requirements, the specification with the change, and
+the change itself.  The reviewer ran one small timing analysis of a gate
+driving the macro's clock pin and no layout or simulation.  Each finding
+below was fixed before the RTL was committed, and each has the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The x2 clock gate of every other gated group drives the macro's
+       25 fF clock pin with 136 ps of slew at SS and 84 ps at TT, against
+       the 60 ps limit.  The tree builder never sees the gate, and the
+       flow's slew report did not stop the stage.  A first layout trial
+       with the x2 gate gave 148 ps at the pin.
+     - high
+     - The SRAM wrapper has a gate of its own, ``rsc_sram_clock_gate``,
+       with the x8 cell.  The clock-tree stage now reports the gates' clock
+       pins too and stops when an SRAM clock pin or its gate's clock pin is
+       over the limit.
+     - The sign-off's clocks check; the SRAM clock report at SS, TT and FF
+       (run record 13).
+   * - G2
+     - With the gate, a macro keeps its read data until its next access, so
+       a capture a cycle late takes the right word, and the bench's model,
+       which makes read data unknown after an edge that is not a read, no
+       longer shows it.  A copy of the windowing that reads the profile
+       word one state late passes the top-level bench.
+     - medium
+     - A new bench (``tb/sram_capture_tb.sv``) runs the top-level bench and
+       checks every capture of macro read data, in the symbol buffer's
+       columns and in the profile read, against a read edge of that macro
+       at the edge before.
+     - ``make sram-capture``: the RTL passes three bench cases; a copy with
+       a late column selection and a copy with a late profile capture both
+       fail.
+   * - G3
+     - Nothing measured the slew at a gate's own clock pin, which the gate
+       takes from a tree net chosen for its arrival time.
+     - medium
+     - As G1: the gates' clock pins are in the clock-tree stage's slew
+       report and its stop.
+     - The sign-off's clocks check; the SRAM clock report.
+   * - G4
+     - The specification gave the enable about 110 ps of lead, where an x2
+       gate's own delay at the pin's load is 108 ps at SS, so the lead
+       was near 180 ps.
+     - low
+     - The specification gives the lead for the x8 gate, about 70 + 50 ps
+       at SS, and asks the enable to settle one setup time before it.
+     - The gates' setup at SS in the SRAM clock report.
+   * - G5
+     - The specification said a macro gets no edge during the logic reset,
+       but an access registered at the last edge before the reset is
+       clocked at the first edge of it.
+     - low
+     - The specification states that edge.  It is harmless, since an
+       access registered at edge n is always done at edge n + 1.
+     - ``make sram-gate`` (an access at the first edge, and every edge
+       counted against the accesses).
+
+The reviewer also worked these hazards through and found them safe, each
+for the reason given: a read whose data is needed in a gated cycle (the
+columns and the profile read take read data only in the cycle after the
+read, and a macro that is not selected is masked to zero), a write lost at
+the first cycle after a reset (the enable register is cleared by the reset,
+and an access registered at the first free edge is latched in the low phase
+and clocked at the next edge), unknown values at power-up in simulation
+(an edge with an unknown ``ce_in`` does nothing and its read data is
+masked), scan (the test enable holds every SRAM gate open in ``shift`` and
+capture, and no scan flop is behind one), the enable's timing at SS (the
+enable is a register output with about 700 ps to spare, and it changes only
+while the gate's latch is closed), and hold at the SRAM inputs (the gate's
+delay falls with the corner much as a buffer's does).  ``make sram-gate``
+runs the wrapper against a memory of its own for 20,000 cycles on three
+seeds, with enables that change in the high phase, and fails on four broken
+copies: a gate always open, one that ignores the test enable, one enabled
+by writes alone, and a plain AND gate.

@@ -308,6 +308,16 @@ read returns the word after the rising edge at which ``ce_in`` is high and
 ``we_in`` low.  The shipped simulation model ORs writes into the word, so
 the bench and gate simulation use a model that writes whole words.
 
+From release 1.1 each macro's clock passes a clock gate in its wrapper
+(``rsc_sram_256x256``), whose enable is the macro's own ``ce_in``.  The gate
+(``rsc_sram_clock_gate``) is the kit's x8 clock-gate cell, since it drives
+the macro's 25 fF clock pin alone and an x2 cell's slew there is more than
+twice the 60 ps limit at SS.  The macro
+therefore sees a rising edge in every cycle that reads or writes it and in no
+other cycle of ``func``, and in every cycle of ``shift``, where the gate's
+test enable holds it open.  The Clocks, resets and modes section gives the
+gate's timing and the Power section the reason.
+
 =============  ======  ===========================================================
 memory         macros  organization
 =============  ======  ===========================================================
@@ -322,8 +332,11 @@ Each column assembles a word from two beats in its own write-data register
 and writes it when the second half arrives, so only 128 bits travel from the
 ingest to the columns.  On the read side each column reads the word of the
 next RE and registers that RE alone, so only 32 bits a column travel to the
-tap array.  The fakeram model gives no read data in a cycle without a read,
-so a word is read once for each of its REs.  In a pass the lanes need one RE
+tap array.  The fakeram model gives no read data after an edge that is not
+a read, so a word is read once for each of its REs.  With the gated clock the
+read data stays at the macro's output until the macro's next access; the
+column still takes it only in the cycle after the read, through the
+``selected`` flag that the read itself sets.  In a pass the lanes need one RE
 every ceil(64 / LANES) cycles, and a pass-through subcarrier one a cycle,
 which is within the rate of one access a cycle.
 
@@ -421,7 +434,28 @@ input falls.
 Clock gates stop the lanes, the accumulators, the regenerator and the write
 path while they are idle.  The logic reset is ORed into every gate's enable,
 because a gated flop with a synchronous reset would otherwise never see the
-edge that resets it.  The minimum length covers the synchronizer, the two
+edge that resets it.  The SRAM clock gates are the exception: a macro has no
+reset, and its ``ce_in`` comes from a register that the logic reset clears.
+An access registered at the last edge before the logic reset still gets its
+edge, one edge into the reset, and after that the macro gets no edge until
+the first access after the reset is registered.
+
+Each SRAM clock gate latches ``ce_in`` while its clock is low and passes the
+next rising edge when it was high, so the gate's enable has the same meaning
+as ``ce_in`` at the macro: an access registered at edge n is done at edge
+n + 1, including an access registered at the first edge after the logic
+reset.  The enable is the output of a register (the column's ``enable``
+flops in the symbol buffer, ``ram_enable`` in the windowing) with no logic
+after it.  It must settle one setup time of the gate before the gate's clock
+rises, and that clock rises ahead of the registers' clock by the macro lead
+of the Floorplan section plus the gate's own delay, about 70 + 50 ps at SS,
+which leaves the enable about 700 ps of the 904.2 ps period.  It changes
+only after the gate's clock has risen, while the gate's latch is closed, so
+the gate cannot glitch.  The
+gate's test enable follows ``test_mode`` or ``scan_en`` like every other
+gate.  In ``shift`` the macros are therefore clocked on every edge, and they
+may write while the chains shift, since ``ce_in`` and ``we_in`` come from
+scan flops; no test reads their contents.  The minimum length covers the synchronizer, the two
 reset stages and at least two running edges with the logic reset asserted.
 The core reset also clears the core side of the register handshake, whose
 request flop is on ``clk_reg``.  When both resets start together, as at
@@ -477,9 +511,12 @@ C to the middle of column D.  The bands above and below the columns are
 blocked to cells, and the channel mouths are kept at 40% density, because
 every route between the channels and along the columns passes there.
 
-The SRAM clock pins hang on buffers of their own, about 70 ps ahead of the
-registers that feed them at the slow corner, so the 55 ps of SRAM input hold
-needs few buffers.  The ``clk_reg`` tree is delayed at its root to the mean
+The SRAM clock pins hang on their wrappers' clock gates (on buffers of
+their own up to release 1.0), each placed beside the macro's clock pin and
+fed from the tree about 70 ps ahead of the registers that feed the macro at
+the slow corner, so the 55 ps of SRAM input hold needs few buffers.  The
+tree builder never sees these gates: they are taken off the clock before it
+runs and fed afterwards, so the registers' tree is built as in release 1.0.  The ``clk_reg`` tree is delayed at its root to the mean
 latency of ``clk_core``, because in ``shift`` both clocks come from one
 tester clock.
 
@@ -495,6 +532,26 @@ estimate per bump column at 94 mW, before the grid was frozen, gave 1.17% on
 VDD and 0.78% on VSS, worst at the column over channel 2, so the straps were
 kept at these widths.
 
+Power
+-----
+
+Power is judged on the bench's sustained workload at the signed-off period,
+with extracted parasitics, and the limits set a goal of at most 90.0 mW.
+Each macro is charged the requirements' 4 mW on top of its own view, 44.0 mW
+for the eleven, which no design change removes.  The breakdown of release 1.0
+(run record 12) gave 116.08 mW, of which the macros' views charged 34.2 mW:
+1.345 pJ at every clock edge, whether the macro is accessed or not, and
+0.13 mW of leakage a macro.  The workload accesses a symbol-buffer macro in
+0.9 to 1.3% of its cycles and the profile macro in 0.02%, so nearly all of
+that charge paid for edges that did nothing.  Release 1.1 gates each macro's
+clock with its ``ce_in`` (Memories section), which removes about 32 mW at
+the cost of eleven clock gates.
+
+The other large shares of release 1.0 are the tap array's registers, logic
+and clock (30.2 mW), whose lanes run in both passes of every antenna, and
+the clock tree and the clock gates (7.6 mW in all).  They are not changed in
+release 1.1; run record 12 gives the estimates and the reasons.
+
 Test and scan
 -------------
 
@@ -502,8 +559,9 @@ Scan uses mux-D flops (SDFH), swapped in after the floorplan and stitched by
 location after a first global placement into 8 chains, within 5% of each
 other in length, with a lockup latch where a chain passes from one clock to
 the other.  No chain ends on a synchronizer's first stage.  In ``shift`` mode
-both clocks run at 100 MHz and every clock gate is open, because its test
-enable follows ``test_mode`` or ``scan_en``.
+both clocks run at 100 MHz and every clock gate is open, the SRAM clock
+gates included, because its test enable follows ``test_mode`` or
+``scan_en``.
 
 RTL freeze
 ----------
@@ -513,3 +571,8 @@ sign-off.  The measured standard-cell area with scan flops is 10,581 um2,
 which sets the outline of the Floorplan section.  A later change of the RTL
 needs a reason from a report, a review or a failing test, and its record in
 the runs folder names that reason.  The kit-update ECO changes no RTL.
+
+Release 1.1 changes the RTL once, for the SRAM clock gates of the Memories
+and Power sections, on the reason of run record 12 (where release 1.0's
+power goes).  It keeps release 1.0's outline, macro places and
+orientations, pin order and pin places, and power grid.
