@@ -4,6 +4,7 @@
     "rtl/rsc_sync.v",
     "rtl/rsc_reset_sync.v",
     "rtl/rsc_clock_gate.v",
+    "rtl/rsc_sram_clock_gate.v",
     "rtl/rsc_sram_256x256.v",
     "rtl/rsc_ingest.v",
     "rtl/rsc_symbol_buffer.v",

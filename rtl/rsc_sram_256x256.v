@@ -1,5 +1,9 @@
+// One fakeram7_256x256 with its own clock gate.  The macro is clocked only on cycles that read or write it, since its
+// view charges every clock edge whether ce_in is high or not.  The gate's enable is ce_in itself, so every access
+// gets its edge, and the test enable holds the gate open in test mode.
 module rsc_sram_256x256 (
     input clock,
+    input test_enable,
     input enable,
     input write,
     input [7:0] address,
@@ -7,8 +11,17 @@ module rsc_sram_256x256 (
     output [255:0] read_data
 );
 
+wire macro_clock;
+
+rsc_sram_clock_gate u_gate (
+    .clock(clock),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clock(macro_clock)
+);
+
 fakeram7_256x256 u_macro (
-    .clk(clock),
+    .clk(macro_clock),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

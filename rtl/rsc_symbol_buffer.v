@@ -170,6 +170,7 @@ endgenerate
 // macros
 rsc_sram_256x256 u_bank0_ram0 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[0]),
     .write(macro_write[0]),
     .address(macro_address[7:0]),
@@ -179,6 +180,7 @@ rsc_sram_256x256 u_bank0_ram0 (
 
 rsc_sram_256x256 u_bank0_ram1 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[1]),
     .write(macro_write[1]),
     .address(macro_address[15:8]),
@@ -188,6 +190,7 @@ rsc_sram_256x256 u_bank0_ram1 (
 
 rsc_sram_256x256 u_bank0_ram2 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[2]),
     .write(macro_write[2]),
     .address(macro_address[23:16]),
@@ -197,6 +200,7 @@ rsc_sram_256x256 u_bank0_ram2 (
 
 rsc_sram_256x256 u_bank0_ram3 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[3]),
     .write(macro_write[3]),
     .address(macro_address[31:24]),
@@ -206,6 +210,7 @@ rsc_sram_256x256 u_bank0_ram3 (
 
 rsc_sram_256x256 u_bank0_ram4 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[4]),
     .write(macro_write[4]),
     .address(macro_address[39:32]),
@@ -215,6 +220,7 @@ rsc_sram_256x256 u_bank0_ram4 (
 
 rsc_sram_256x256 u_bank1_ram0 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[5]),
     .write(macro_write[5]),
     .address(macro_address[47:40]),
@@ -224,6 +230,7 @@ rsc_sram_256x256 u_bank1_ram0 (
 
 rsc_sram_256x256 u_bank1_ram1 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[6]),
     .write(macro_write[6]),
     .address(macro_address[55:48]),
@@ -233,6 +240,7 @@ rsc_sram_256x256 u_bank1_ram1 (
 
 rsc_sram_256x256 u_bank1_ram2 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[7]),
     .write(macro_write[7]),
     .address(macro_address[63:56]),
@@ -242,6 +250,7 @@ rsc_sram_256x256 u_bank1_ram2 (
 
 rsc_sram_256x256 u_bank1_ram3 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[8]),
     .write(macro_write[8]),
     .address(macro_address[71:64]),
@@ -251,6 +260,7 @@ rsc_sram_256x256 u_bank1_ram3 (
 
 rsc_sram_256x256 u_bank1_ram4 (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(macro_enable[9]),
     .write(macro_write[9]),
     .address(macro_address[79:72]),

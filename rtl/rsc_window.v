@@ -336,6 +336,7 @@ end
 
 rsc_sram_256x256 u_profile_ram (
     .clock(clock),
+    .test_enable(test_enable),
     .enable(ram_enable),
     .write(ram_write),
     .address(ram_address),

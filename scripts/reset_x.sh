@@ -20,6 +20,8 @@ for file in $RTL; do
     echo "$file"
 done > "$out/rtl.f"
 echo "$root/tests/models/ICGx2_ASAP7_75t_R.v" >> "$out/rtl.f"
+sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" "$root/tests/models/ICGx2_ASAP7_75t_R.v" > "$out/ICGx8DC_ASAP7_75t_R.v"
+echo "$out/ICGx8DC_ASAP7_75t_R.v" >> "$out/rtl.f"
 echo "$root/tests/models/fakeram7_256x256.v" >> "$out/rtl.f"
 sh "$root/scripts/netlist_models.sh" "$netlist" "$out/models" "$@"
 cp "$out/models/models.f" "$out/netlist.f"
