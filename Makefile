@@ -25,7 +25,7 @@ PLACED_NETLIST := $(BUILD)/placed.v
 FINAL_DEF := $(BUILD)/final.def
 GDS := $(BUILD)/$(TOP).gds
 
-.PHONY: synth synth-units floorplan place cts route final gds views picture picture-eco equivalence equivalence-synth bench early floorplan-check \
+.PHONY: synth synth-units floorplan place cts route final gds views picture picture-eco equivalence equivalence-synth bench sram-gate sram-capture early floorplan-check \
 	ci signoff kit-release eco signoff-eco check-eco model-check chain clean FORCE
 
 # content stamps
@@ -163,7 +163,15 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-ci: bench place equivalence early floorplan-check
+# The SRAM wrapper's clock gate, on the wrapper and on four broken copies of it.
+sram-gate:
+	env SIMULATE="$(SIMULATE)" sh scripts/sram_gate.sh $(BUILD)/sram_gate
+
+# Each capture of SRAM read data in the top-level bench, on the RTL and on two copies that take it a cycle late.
+sram-capture:
+	env SIMULATE="$(SIMULATE)" RTL="$(RTL)" sh scripts/sram_capture.sh $(BUILD)/sram_capture
+
+ci: bench sram-gate sram-capture place equivalence early floorplan-check
 
 # The whole sign-off rebuilds both designs from the sources, runs the command on each, the own checks on each and
 # the views of each. Every step runs, and the target fails after the last one when any step failed.
