@@ -14,7 +14,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/func.sdc constraints/shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
-FLOW_SHARED := $(filter-out flow/check_% flow/picture.tcl flow/views%.tcl $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
+FLOW_SHARED := $(filter-out flow/check_% flow/report_% flow/picture.tcl flow/views%.tcl $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
 
@@ -199,7 +199,7 @@ CELL_LIBERTY := $(filter-out %/fakeram7_256x256.lib,$(LIBERTY))
 # $(1) suffix of the targets, $(2) build folder, $(3) final stage, $(4) final DEF, $(5) kit, $(6) synthesized netlist,
 # $(7) the design's sign-off folder, $(8) further checks
 define own_checks
-.PHONY: scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) own-checks$(1)
+.PHONY: scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) own-checks$(1)
 scan-shift$(1): $(2)/$(3).v
 	env SIMULATE="$$(SIMULATE)" sh scripts/scan_shift.sh $(2)/$(3).v $$(CHAIN_REPORT) $(2)/scan_shift \
 		$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
@@ -220,8 +220,18 @@ crossing-paths$(1): $(2)/$(3).odb
 		CROSSINGS=$(7)/crossings/crossings.tsv REPORT=$(2)/reports/crossing_paths.rpt \
 		$$(LAYOUT) -log $(2)/logs/crossing_paths.log flow/check_crossing_paths.tcl
 
+# The SRAM clocks at each corner, on the sign-off's parasitics, so this report follows a whole run too.
+sram-clocks$(1): $(2)/$(3).odb
+	mkdir -p $(2)/logs $(2)/reports
+	for corner in slow typical fast; do \
+		tag=$$$$(echo $$$$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/'); \
+		env BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=constraints/func.sdc STAGE=$(3) CORNER=$$$$corner \
+			SPEF=$(7)/parasitics/$$$$tag.spef REPORT=$(2)/reports/sram_clocks_$$$$tag.rpt \
+			$$(LAYOUT) -log $(2)/logs/sram_clocks_$$$$tag.log flow/report_sram_clocks.tcl || exit 1; \
+	done
+
 own-checks$(1):
-	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) $(8); do \
+	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) $(8); do \
 		$$(MAKE) --no-print-directory $$$$check || failed=1; \
 	done; \
 	exit $$$$failed

@@ -6,14 +6,27 @@ set block [ord::get_db_block]
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 # SRAM clocks off the tree
-# The tree builder would put the macros on a branch of their own and clock them far too early. Their clock pins are
-# taken off here and get a buffer each once the tree stands.
+# Each SRAM's clock comes through the clock gate of its wrapper, which drives the macro's clock pin alone. The tree
+# builder would put the gates on a branch of their own and clock the macros far too early, so each gate's clock pin is
+# taken off here, and the gate gets a buffer of its own beside the macro once the tree stands.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
         set pin [$inst findITerm $macro_clock_pin]
-        lappend macro_pins $pin [$pin getNet]
-        $pin disconnect
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || ![string match $cts(macro_gate) [[$gate getMaster] getName]]} {
+            error "the clock pin of [$inst getName] is not driven by a clock gate"
+        }
+        [$pin getNet] setSigType CLOCK
+        set gate_clock [$gate findITerm $cts(macro_gate_clock_pin)]
+        set old_net [$gate_clock getNet]
+        $gate_clock disconnect
+        lappend macro_pins $pin $gate $old_net
     }
 }
 
@@ -27,8 +40,8 @@ repair_clock_nets
 
 # early SRAM branches
 # SRAM inputs need about 55 ps of hold at every corner, so each macro sees the edge cts(macro_lead) before the mean of
-# the registers that feed it. Its clock pin gets a buffer beside it, fed from one of the tree nets above the registers
-# nearest to the pin: each is tried, and the one that brings the macro closest to that time is kept. Read data then
+# the registers that feed it. Its clock gate stands beside its clock pin, and the gate's buffer is fed from one of
+# the tree nets above the registers nearest to the pin: each is tried, and the one that brings the macro closest to that time is kept. Read data then
 # leaves the macro earlier, and the write and address paths give up the same time, which they have to spare.
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -121,31 +134,54 @@ proc try_sources {inst buffer registers} {
     return [lindex $best 1]
 }
 
-set branch_master [[ord::get_db] findMaster $cts(macro_buffer)]
+# The gate stands beside the macro's clock pin and its buffer beside the gate, so that the gate's clock pin and the
+# macro's see short wires; the buffer takes the long wire from the tree net.
+set buffer_master [[ord::get_db] findMaster $cts(macro_buffer)]
 set registers [ungated_registers clk_core]
 set branches {}
 set index 0
-foreach {pin old_net} $macro_pins {
+foreach {pin gate old_net} $macro_pins {
     set inst [$pin getInst]
     lassign [$pin getAvgXY] found px py
     set box [$inst getBBox]
     set gap [um [expr {$floorplan(macro_halo) + 0.5}]]
-    set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] + $gap : [$box xMin] - $gap - [$branch_master getWidth]}]
-    set buffer [odb::dbInst_create $block $branch_master "macro_clock_buffer_$index"]
-    $buffer setLocation $x [expr {$py - [$branch_master getHeight]}]
+    set gate_master [$gate getMaster]
+    set y [expr {$py - [$gate_master getHeight]}]
+    if {[$inst getOrient] eq "MY"} {
+        set x [expr {[$box xMax] + $gap}]
+        set buffer_x [expr {$x + [$gate_master getWidth]}]
+    } else {
+        set x [expr {[$box xMin] - $gap - [$gate_master getWidth]}]
+        set buffer_x [expr {$x - [$buffer_master getWidth]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+    $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "macro_clock_$index"]
+    set net [odb::dbNet_create $block "macro_gate_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    $pin connect $net
+    [$gate findITerm $cts(macro_gate_clock_pin)] connect $net
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
         odb::dbNet_destroy $old_net
     }
     try_sources $inst $buffer $registers
     lappend branches $inst $buffer
+    lappend macro_gates $gate
     incr index
 }
 set_dont_touch [lmap {inst buffer} $branches {get_cells [$buffer getName]}]
+set_dont_touch [lmap gate $macro_gates {get_cells [$gate getName]}]
+set macro_gate_pins [lmap gate $macro_gates {string cat [$gate getName] / $cts(macro_gate_clock_pin)}]
+
+# test enable
+# The moved gates stretch the test enable's net to the macros' edges. Both modes hold that net constant, so the
+# timer leaves its slew out of repair unless the case analysis is lifted for it; sign-off judges it all the same.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # The registers move with every repair of setup, so a branch whose lead is then off by more than
 # cts(macro_lead_tolerance) tries its sources again.
@@ -212,7 +248,12 @@ check_placement -verbose -report_file_name $build_dir/reports/7_cts.placement.rp
 estimate_parasitics -placement
 report_stage 7_cts
 report_clock_skew -digits 1 > $build_dir/reports/7_cts.skew.rpt
-report_clock_pins 7_cts
+# The SRAM clocks and their gates are built here and nowhere else, so a slew over the limit on them stops the stage.
+foreach name [report_clock_pins 7_cts] {
+    if {[string match */$macro_clock_pin $name] || [lsearch -exact $macro_gate_pins $name] >= 0} {
+        error "slew over $cts(max_slew) ps at $name"
+    }
+}
 
 set out [open $build_dir/reports/7_cts.macro_clocks.rpt w]
 puts $out [format "%-44s %9s %9s %9s %9s" macro "slow" "lead" "fast" "lead"]

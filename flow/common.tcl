@@ -189,11 +189,14 @@ proc to_um {value} {
     return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
+# register, clock-gate and SRAM clock pins, with the names of those over the slew limit
 proc report_clock_pins {stage} {
     set worst 0.0
     set worst_pin ""
-    set over 0
-    set pins [concat [all_registers -clock_pins] [get_pins -quiet */$::macro_clock_pin]]
+    set over {}
+    set gates [get_cells -quiet * -filter "ref_name =~ ICG*"]
+    set pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"] \
+        [get_pins -quiet */$::macro_clock_pin]]
     foreach pin $pins {
         set slew [get_property $pin slew_max]
         if {$slew > $worst} {
@@ -201,12 +204,17 @@ proc report_clock_pins {stage} {
             set worst_pin [get_full_name $pin]
         }
         if {$slew > $::cts(max_slew)} {
-            incr over
+            lappend over [get_full_name $pin]
         }
     }
     set out [open $::build_dir/reports/$stage.clock_pins.rpt w]
-    puts $out [format "clock pins %d, worst slew %.1f ps at %s, over %s ps: %d" [llength $pins] $worst $worst_pin $::cts(max_slew) $over]
+    puts $out [format "clock pins %d, worst slew %.1f ps at %s, over %s ps: %d" [llength $pins] $worst $worst_pin \
+        $::cts(max_slew) [llength $over]]
+    foreach name $over {
+        puts $out "over: $name"
+    }
     close $out
+    return $over
 }
 
 # Synthesis names only registers by their unit, so every other cell takes the share of the nearest named cell or

@@ -126,9 +126,11 @@ set cts(max_slew) 60
 # where the 5% clock derate alone takes about 20 ps, so each point of margin costs a few hundred buffers.
 set cts(hold_margin) 5
 set cts(shift_hold_rounds) 8
-# SRAM clock pins hang on buffers of their own, cts(macro_lead) ps ahead of the registers that feed them at the slow
-# corner, each fed from a tree net above the registers nearest to it.
-set cts(macro_buffer) BUFx8_ASAP7_75t_R
+# SRAM clock pins hang on their wrappers' clock gates, cts(macro_lead) ps ahead of the registers that feed them at the
+# slow corner, each gate through a buffer of its own from a tree net above the registers nearest to it.
+set cts(macro_gate) ICG*
+set cts(macro_gate_clock_pin) CLK
+set cts(macro_buffer) BUFx4_ASAP7_75t_R
 set cts(macro_lead) 70
 set cts(macro_source_registers) 4
 set cts(macro_lead_tolerance) 10
