@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 set views $::env(VIEWS)
 set corner_tag(typical) TT
 set view_corners {slow typical fast}
+set shift_corners {slow fast}
 set faults {}
 
 proc fault {message} {
@@ -26,6 +27,16 @@ proc read_cleanly {what command {allowed {^$}}} {
         }
     }
     return $text
+}
+
+proc worst_reported_slack {text} {
+    set worst ""
+    foreach {match slack} [regexp -all -inline {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
 proc same_content {first second} {
@@ -52,17 +63,18 @@ proc read_cell_views {} {
 }
 
 # layout, netlist, parasitics and constraints
-# The netlist is linked at the slow corner alone, which the constraints and parasitics do not depend on. Fillers,
-# decaps and taps have no timing view, and only they may lack one.
+# Fillers, decaps and taps have no timing view, and only they may lack one.
 proc check_netlist {} {
     if {![same_content $::views/$::design.gds $::build_dir/$::design.gds]} {
         fault "GDS: the copy differs from $::build_dir/$::design.gds"
     }
 
     read_cell_views
-    define_corners slow
-    foreach file [library_files slow] {
-        read_liberty -corner slow $file
+    define_corners {*}$::view_corners
+    foreach corner $::view_corners {
+        foreach file [library_files $corner] {
+            read_liberty -corner $corner $file
+        }
     }
     set no_liberty {ORD-2011\] LEF master (\S+) has no liberty cell}
     set text [read_cleanly netlist {
@@ -77,6 +89,16 @@ proc check_netlist {} {
             }
         }
     }
+
+    # scenes
+    # The corners become the func scenes, and shift takes one at each corner. A scene defined after read_spef has no
+    # parasitics, so all six are made first.
+    set_mode func
+    set_mode shift
+    foreach corner $::view_corners {
+        define_scene shift_$corner -mode shift -liberty [library_files $corner]
+    }
+    set_mode func
 
     # Drivers of nets without loads have no wire and stay out of the parasitics.
     read_cleanly SPEF {read_spef $::views/$::design.spef}
@@ -109,36 +131,52 @@ proc check_netlist {} {
     close $in
     puts "SPEF: $spef_nets nets, $unannotated drivers without parasitics of which $floating drive no load, $partial in part"
 
-    set_mode func
-    read_cleanly "func SDC" {read_sdc $::views/${::design}_func.sdc}
-    set_mode shift
-    define_scene shift -mode shift -liberty [library_files slow]
-    read_cleanly "shift SDC" {read_sdc -mode shift $::views/${::design}_shift.sdc}
-    set_mode func
-    foreach scene {slow shift} {
-        report_checks -scene $scene -path_delay max -group_path_count 1 -digits 1
+    # constraints and paths
+    # Reading into a mode makes it the mode of commands and then goes back, each time with a warning that commands
+    # naming no scene take its first. Every report here names its scene.
+    set mode_switch {STA-1556\] mode (func|shift) has several scenes; commands that name none take the first}
+    # The fast corner's RVT simple-gate library is a later release, whose XOR and XNOR cells have an unconditional arc
+    # beside the conditional ones of the slow cells. The timer passes it by with a warning and keeps the others.
+    set kit_arcs {STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XN?OR2x[12]_ASAP7_75t_R [AB] to Y: the linked cell}
+    set slacks {}
+    foreach mode {func shift} {
+        read_cleanly "$mode SDC" {read_sdc -mode $mode $::views/${::design}_$mode.sdc} $mode_switch
+        foreach corner $::view_corners {
+            set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+            foreach delay {max min} {
+                set text [read_cleanly "$mode $corner $delay" {
+                    report_checks -scene $scene -path_delay $delay -group_path_count 1 -digits 1
+                } $kit_arcs]
+                set slack [worst_reported_slack $text]
+                if {$slack eq ""} {
+                    fault "$mode $corner: no $delay path"
+                    continue
+                }
+                lappend slacks [format "%-5s %-7s %-3s slack %7.1f ps" $mode $corner $delay $slack]
+            }
+        }
     }
+    puts [join $slacks \n]
 }
 
 # block in a top level
-# The top level wires every port of the block to a port of its own, and each clock's paths into and out of the
-# block are timed at every corner, from and to its ports. The two clocks are asynchronous in function, as at the
-# chip, so every port takes a delay on both and is timed against the clock of the block's own arcs.
-proc check_macro {} {
+# Reads the LEF and the timing models named prefix_corner, one a corner, checks that every model has the LEF's signal
+# pins and no other, and links a top level that wires every port of the block to a port of its own.
+proc link_block {prefix corners} {
     read_cell_views
     read_cleanly LEF {read_lef $::views/$::design.lef}
-    define_corners {*}$::view_corners
-    foreach corner $::view_corners {
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach file [library_files $corner] {
             read_liberty -corner $corner $file
         }
-        read_cleanly "$corner Liberty" {read_liberty -corner $corner $::views/${::design}_$corner.lib}
+        read_cleanly "${prefix}_$corner Liberty" {read_liberty -corner $corner $::views/${prefix}_$corner.lib}
     }
 
     set master [[ord::get_db] findMaster $::design]
     if {$master eq "NULL"} {
         fault "LEF: no macro $::design"
-        return
+        return 0
     }
     set lef_pins {}
     set supplies {}
@@ -166,20 +204,21 @@ proc check_macro {} {
     }
 
     set ports [dict create]
-    foreach corner $::view_corners {
+    foreach corner $corners {
+        set library ${prefix}_$corner
         set names {}
-        foreach pin [get_lib_pins ${::design}_$corner/$::design/*] {
+        foreach pin [get_lib_pins $library/$::design/*] {
             lappend names [get_name $pin]
             dict set ports [get_name $pin] [get_property $pin direction]
         }
         foreach name $lef_pins {
             if {$name ni $names} {
-                fault "$corner Liberty: no pin $name, which the LEF has"
+                fault "$library Liberty: no pin $name, which the LEF has"
             }
         }
         foreach name $names {
             if {$name ni $lef_pins} {
-                fault "LEF: no pin $name, which the $corner Liberty has"
+                fault "LEF: no pin $name, which the $library Liberty has"
             }
         }
     }
@@ -211,6 +250,17 @@ proc check_macro {} {
         link_design views_top
     }
     file delete $top_netlist
+    return 1
+}
+
+# func models
+# Each clock's paths into and out of the block are timed at every corner, from and to its ports. The two clocks are
+# asynchronous in function, as at the chip, so every port takes a delay on both and is timed against the clock of
+# the block's own arcs.
+proc check_macro {} {
+    if {![link_block $::design $::view_corners]} {
+        return
+    }
 
     create_clock -name clk_core -period 904.224 [get_ports clk_core]
     create_clock -name clk_reg -period 4000 [get_ports clk_reg]
@@ -249,10 +299,66 @@ proc check_macro {} {
     }
 }
 
+# shift models
+# Both clocks run at 10 ns in phase, as the tester drives them in shift, so the paths between them are timed like
+# any other. Every scan input and output takes its delay on clk_core, as in the block's shift constraints, and is
+# timed at each corner; each line gives the worst of the chains.
+proc check_shift {} {
+    if {![link_block ${::design}_shift $::shift_corners]} {
+        return
+    }
+
+    set chain_inputs [get_ports -quiet {scan_in[*]}]
+    set chain_outputs [get_ports -quiet {scan_out[*]}]
+    if {[llength $chain_inputs] == 0 || [llength $chain_inputs] != [llength $chain_outputs]} {
+        fault "top netlist: [llength $chain_inputs] scan inputs and [llength $chain_outputs] scan outputs"
+        return
+    }
+    set_mode shift
+    create_clock -name clk_core -period 10000 [get_ports clk_core]
+    create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+    set_input_delay 0 -clock clk_core $chain_inputs
+    set_output_delay 0 -clock clk_core $chain_outputs
+
+    foreach corner $::shift_corners {
+        foreach delay {max min} {
+            foreach {side ports} [list scan_in $chain_inputs scan_out $chain_outputs] {
+                set worst ""
+                foreach port $ports {
+                    set name [get_name $port]
+                    if {$side eq "scan_in"} {
+                        set selection [list -from $port -to u_block/$name]
+                    } else {
+                        set selection [list -through u_block/$name -to $port]
+                    }
+                    set report ""
+                    read_cleanly "$corner $name" {
+                        with_output_to_variable report \
+                            [list report_checks {*}$selection -path_delay $delay -corner $corner -digits 1]
+                    }
+                    set slack [worst_reported_slack $report]
+                    if {$slack eq ""} {
+                        fault "${::design}_shift_$corner Liberty: no $delay path through $name"
+                        continue
+                    }
+                    if {$worst eq "" || $slack < [lindex $worst 0]} {
+                        set worst [list $slack $name]
+                    }
+                }
+                if {$worst ne ""} {
+                    puts [format "shift %-5s %-8s %-3s %d ports, worst slack %7.1f ps at %s" $corner $side $delay \
+                        [llength $ports] {*}$worst]
+                }
+            }
+        }
+    }
+}
+
 switch $::env(VIEWS_CHECK) {
     netlist { check_netlist }
     macro { check_macro }
-    default { error "VIEWS_CHECK is netlist or macro" }
+    shift { check_shift }
+    default { error "VIEWS_CHECK is netlist, macro or shift" }
 }
 
 if {[llength $faults] > 0} {

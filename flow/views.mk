@@ -1,13 +1,15 @@
 .PHONY: views-eco
 
 VIEWS_CORNERS := slow typical fast
+VIEWS_SHIFT_CORNERS := slow fast
 VIEWS_LAYOUT := .gds .lef .v .spef _func.sdc _shift.sdc
 views_kit = $(sort $(wildcard $(1)/lib/NLDM/*.lib* $(1)/lef/*.lef) $(1)/rcx_patterns.rules)
 
 # $(1) target, $(2) build folder, $(3) final stage, $(4) kit, $(5) final DEF, $(6) GDS
 define hand_off_views
 $(1)_DIR := $(2)/views
-$(1)_FILES := $$(addprefix $$($(1)_DIR)/$(TOP),$(VIEWS_LAYOUT) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+$(1)_FILES := $$(addprefix $$($(1)_DIR)/$(TOP),$(VIEWS_LAYOUT) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) \
+	$(foreach corner,$(VIEWS_SHIFT_CORNERS),_shift_$(corner).lib))
 $(1)_ENV = env BUILD=$(2) PLATFORM_DIR=$(4) THREADS=$$(THREADS) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
 	STAGE=$(3) VIEWS=$$($(1)_DIR)
 
@@ -20,7 +22,11 @@ $$($(1)_FILES) &: $(2)/stamps/views
 	mkdir -p $(2)/logs
 	$$($(1)_ENV) $$(LAYOUT) -log $(2)/logs/views.log flow/views.tcl
 	for corner in $(VIEWS_CORNERS); do \
-		$$($(1)_ENV) CORNER=$$$$corner $$(LAYOUT) -log $(2)/logs/views_$$$$corner.log flow/views_model.tcl; \
+		$$($(1)_ENV) CORNER=$$$$corner $$(LAYOUT) -log $(2)/logs/views_$$$$corner.log flow/views_model.tcl || exit 1; \
+	done
+	for corner in $(VIEWS_SHIFT_CORNERS); do \
+		$$($(1)_ENV) MODE=shift CORNER=$$$$corner $$(LAYOUT) -log $(2)/logs/views_shift_$$$$corner.log \
+			flow/views_model.tcl || exit 1; \
 	done
 
 # pin order
@@ -39,6 +45,7 @@ $(2)/stamps/views_check: FORCE $$($(1)_FILES)
 $(2)/stamps/views_checked: $(2)/stamps/views_check
 	$$($(1)_ENV) VIEWS_CHECK=netlist $$(LAYOUT) -log $(2)/logs/views_check_netlist.log flow/check_views.tcl
 	$$($(1)_ENV) VIEWS_CHECK=macro $$(LAYOUT) -log $(2)/logs/views_check_macro.log flow/check_views.tcl
+	$$($(1)_ENV) VIEWS_CHECK=shift $$(LAYOUT) -log $(2)/logs/views_check_shift.log flow/check_views.tcl
 	cp $$< $$@
 
 $(1): $$($(1)_FILES) $$($(1)_DIR)/$(TOP).pins.csv $(2)/stamps/views_checked

@@ -4,6 +4,10 @@ set stage $::env(STAGE)
 set views $::env(VIEWS)
 set corner $::env(CORNER)
 set corner_tag(typical) TT
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
 
 # one corner
 # With several corners loaded, every model takes the slow corner's clock-to-output, which hides hold at the top, so
@@ -22,7 +26,7 @@ read_db $build_dir/$stage.odb
 # model constraints
 # The model counts the clock port's driving cell into every arc, so the hand-off constraints are read without their
 # driving cells.
-set in [open $views/${design}_func.sdc]
+set in [open $views/${design}_$mode.sdc]
 set lines [split [read $in] \n]
 close $in
 set out [file tempfile model_sdc .sdc]
@@ -32,5 +36,9 @@ read_sdc $model_sdc
 file delete $model_sdc
 read_spef $views/$design.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set view ${design}_$corner
+if {$mode ne "func"} {
+    set view ${design}_${mode}_$corner
+}
+write_timing_model -library_name $view -cell_name $design $views/$view.lib
 report_clock_latency -digits 1
