@@ -496,6 +496,13 @@ channel 2 (C to D)     33.13 um, 5,671 um2 of cells
 starting density       68.2% in both channels
 =====================  =================================================
 
+From release 1.1 the die width (190.105 um) and the place of column B
+(56.106 um) are held in the flow's settings at the figures of the table, so
+that a later netlist keeps this outline, these macro places, the pins and the
+grid.  The floorplan stage then only checks that the netlist still fits, at
+a utilization of at most 57%.  The netlist of release 1.1 fills 10,551 um2,
+55.74% of the same core.
+
 The macros stand unrotated (R0 or MY) in four columns of three tiers, 252 um
 high, with the pins of A and B facing channel 1 and those of C and D facing
 channel 2.  Column B holds bank 0's ram3 and ram4 with its middle slot empty,

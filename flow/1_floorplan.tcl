@@ -64,13 +64,22 @@ while 1 {
     }
     set die_width [expr {$die_width + $step}]
 }
+if {[info exists floorplan(die_width)]} {
+    set die_width $floorplan(die_width)
+}
 set die_width_dbu [um $die_width]
 set die_height_dbu [expr {$die_width_dbu * 7 / 5}]
 if {$die_height_dbu * 5 != $die_width_dbu * 7} {
     error "die $die_width_dbu x $die_height_dbu is not 1 : 1.4"
 }
+set die_height [to_um $die_height_dbu]
+set core_ux [expr {$core_lx + floor(($die_width - $core_lx - $margin) / $site_width) * $site_width}]
+set core_uy [expr {$core_ly + floor(($die_height - $core_ly - $margin) / $row_height) * $row_height}]
+if {($core_ux - $core_lx) * ($core_uy - $core_ly) < $macro_area + $std_area / ($floorplan(utilization) + $floorplan(utilization_tolerance))} {
+    error "the netlist no longer fits the held die width of $die_width um"
+}
 initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width [to_um $die_height_dbu]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -125,6 +134,11 @@ set width(2) [expr {$free_width - $width(1)}]
 set track_pitch 0.048
 set column_x(A) [expr {ceil(($core_lx + $floorplan(port_strip)) / $site_width) * $site_width}]
 set column_x(B) [expr {round(($column_x(A) + $macro_width + $width(1)) / $site_width) * $site_width}]
+if {[info exists floorplan(column_x_B)]} {
+    set column_x(B) $floorplan(column_x_B)
+    set width(1) [expr {$column_x(B) - $column_x(A) - $macro_width}]
+    set width(2) [expr {$free_width - $width(1)}]
+}
 set column_x(C) [expr {ceil(($column_x(B) + $macro_width + $floorplan(column_gap)) / $site_width) * $site_width}]
 set column_x(D) [expr {floor(($core_ux - $macro_width) / $site_width) * $site_width}]
 set tier_pitch [expr {$macro_height + $floorplan(tier_gap)}]

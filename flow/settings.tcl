@@ -26,6 +26,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
 
 # floorplan
 set floorplan(utilization) 0.56
+# The chip top is built around release 1.0, so its die width and the place of macro column B are held here, and the
+# floorplan only checks that the netlist still fits them at the utilization above. Without these two the die and
+# column B follow from the netlist's area and its split between the channels.
+set floorplan(die_width) 190.105
+set floorplan(column_x_B) 56.106
 set floorplan(utilization_tolerance) 0.01
 set floorplan(height_over_width) 1.4
 set floorplan(margin) 1.0
