@@ -26,7 +26,7 @@ FINAL_DEF := $(BUILD)/final.def
 GDS := $(BUILD)/$(TOP).gds
 
 .PHONY: synth synth-units floorplan place cts route final gds views picture picture-eco equivalence equivalence-synth bench sram-gate sram-capture early floorplan-check \
-	ci signoff kit-release eco signoff-eco check-eco model-check chain clean FORCE
+	ci signoff kit-release eco signoff-eco check-eco compare-release model-check chain clean FORCE
 
 # content stamps
 # A stamp holds a stage's settings and the sums of the files that it reads, and is rewritten only when these change.
@@ -236,6 +236,19 @@ own-checks$(1):
 	done; \
 	exit $$$$failed
 endef
+
+# release comparison
+# A later release keeps release 1.0's outline, macros, pins and power grid, so that the chip top needs no change.
+# REFERENCE is the build folder of release 1.0, made from its own commit with make views; the final DEFs, the pin
+# orders and the LEF abstracts must be equal.
+REFERENCE ?=
+compare-release: $(FINAL_DEF) views
+	test -n "$(REFERENCE)" || { echo "compare-release: REFERENCE is not set"; exit 1; }
+	python3 scripts/check_eco.py $(REFERENCE)/final.def $(FINAL_DEF)
+	python3 scripts/pin_order.py $(REFERENCE)/final.def --compare $(FINAL_DEF)
+	cmp $(REFERENCE)/views/$(TOP).pins.csv $(BUILD)/views/$(TOP).pins.csv
+	cmp $(REFERENCE)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef
+	echo "compare-release: the layout, pin order and LEF equal those of $(REFERENCE)"
 
 # kit-update eco
 # The late kit release is applied to a copy of the kit outside the repository, and the eco runs on a copy of the

@@ -72,15 +72,16 @@ def differences(before, after):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks an ECO layout against its frozen start and the kit's banned cells.")
-    parser.add_argument("--banned", type=Path, required=True, help="the banned cells, one a line")
+    parser = argparse.ArgumentParser(description="Checks an ECO layout against its frozen start and the kit's banned cells, "
+                                     "or, without --banned, one release's layout against an earlier one's.")
+    parser.add_argument("--banned", type=Path, help="the banned cells, one a line")
     parser.add_argument("frozen", type=Path, help="DEF of the frozen layout")
     parser.add_argument("eco", type=Path, help="DEF of the ECO's layout")
     args = parser.parse_args()
 
     try:
-        banned = set(args.banned.read_text().split())
-        if not banned:
+        banned = set(args.banned.read_text().split()) if args.banned else None
+        if banned is not None and not banned:
             raise DefError(f"{args.banned} names no cell")
         frozen = read_def(args.frozen)
         eco = read_def(args.eco)
@@ -98,8 +99,9 @@ def main():
         else:
             print(f"pass {item}: {passed}")
 
-    left = Counter(words[0] for words in eco["COMPONENTS"].values() if words[0] in banned)
-    judge("banned cells", [f"{count} {master}" for master, count in sorted(left.items())], "none left")
+    if banned is not None:
+        left = Counter(words[0] for words in eco["COMPONENTS"].values() if words[0] in banned)
+        judge("banned cells", [f"{count} {master}" for master, count in sorted(left.items())], "none left")
 
     outline = [key for key in ("units", "die", "rows") if frozen[key] != eco[key]]
     judge("outline", [f"{key} differ" for key in outline], f"{frozen['die']}, {len(frozen['rows'])} rows unchanged")
@@ -120,7 +122,7 @@ def main():
     judge("power grid", changed or ([] if any(grid.values()) else ["the frozen layout has no special wiring"]),
           f"{len(grid)} special nets with {sum(len(words) for words in grid.values())} words of wiring and {len(vias)} vias unchanged")
 
-    print("ECO check " + ("failed" if failures else "passed"))
+    print(("ECO check " if banned is not None else "layout check ") + ("failed" if failures else "passed"))
     return 1 if failures else 0
 
 
