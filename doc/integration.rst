@@ -29,6 +29,9 @@ view                       contents and how it is made
 ``dibba_rsc_slow.lib``,    timing models of the ``func`` mode at SS, TT and FF, each written
 ``_typical.lib``,          in a session of its own with that corner's libraries alone, from
 ``_fast.lib``              the extracted parasitics and the propagated clock tree
+``dibba_rsc_shift_slow``   timing models of the ``shift`` mode at SS and FF, for the chip's
+``.lib``, ``_shift_fast``  scan timing, written in the same way from the ``shift`` SDC
+``.lib``
 ``dibba_rsc.v``            the final netlist with the scan chains, fill, decap and tap cells
 ``dibba_rsc.spef``         parasitics of the final layout; the kit's extraction rules hold
                            one model, so one file serves the three corners
@@ -37,15 +40,23 @@ view                       contents and how it is made
 ``dibba_rsc.pins.csv``     the pin order, one pin a row (section Pin order)
 =========================  ==================================================================
 
-The read-back links the netlist, reads the SPEF against it and both SDC files,
-and fails on any warning or on a net that has loads and no parasitics.  A
-second session reads the LEF and the three Liberty files into a small top
-level that instantiates the block as a macro, checks that the LEF's pins are
-those of each Liberty file and that the supply pins are on M9, and times
-paths through the inputs, outputs and resets of both clocks at each corner.
-It was seen to fail on a LEF without one pin, a Liberty file without one
-pin, a SPEF without one net, an SDC that names a missing port and a GDS that
-differs.
+The read-back links the netlist with the libraries of all three corners,
+reads the SPEF against it and both SDC files, times a setup and a hold path
+of each mode at each corner, and fails on any warning that it does not
+expect or on a net that has loads and no parasitics.  A second session reads
+the LEF and the three ``func`` Liberty files into a small top level that
+instantiates the block as a macro, checks that the LEF's pins are those of
+each Liberty file and that the supply pins are on M9, and times paths
+through the inputs, outputs and resets of both clocks at each corner.  A
+third session does the same with the two ``shift`` models, with both clocks
+at 10 ns, and times every ``scan_in`` and ``scan_out`` port at SS and FF.
+The read-back was seen to fail on a LEF without one pin, a Liberty file
+without one pin, a SPEF without one net, an SDC that names a missing port, a
+GDS that differs, and a ``shift`` model without one scan port, with a
+renamed pin, or without the timing of one output.  A Liberty file that lacks
+only the pin group of one bit of a bus is not found by the pin comparison,
+since the bus still declares the bit; only a path check through that bit
+finds it, and the ``func`` session has no such check for every bus bit.
 
 The hand-off SDC differs from the block's own constraints in these ways.
 
@@ -64,8 +75,10 @@ The timing models are written from the hand-off ``func`` SDC without its
 driving cells, because the model would otherwise count the clock port's
 driver into every arc.  The models leave out the exceptions between the two
 clocks, which concern only crossings inside the block, and ``test_mode``,
-``scan_en`` and the reserved ``desc_data[47:29]`` carry no arc.  There is no
-model of the ``shift`` mode.
+``scan_en`` and the reserved ``desc_data[47:29]`` carry no arc.  The
+``shift`` models are written in the same way from the ``shift`` SDC, in
+which both clocks run at 10 ns from one tester clock, so that the chip can
+time its scan chains into ``scan_in`` and out of ``scan_out`` at SS and FF.
 
 Pins
 ----
