@@ -163,7 +163,7 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# The SRAM wrapper's clock gate, on the wrapper and on four broken copies of it.
+# The SRAM wrapper's clock gate, on the wrapper and on five broken copies of it.
 sram-gate:
 	env SIMULATE="$(SIMULATE)" sh scripts/sram_gate.sh $(BUILD)/sram_gate
 

@@ -231,6 +231,7 @@ enable is a register output with about 700 ps to spare, and it changes only
 while the gate's latch is closed), and hold at the SRAM inputs (the gate's
 delay falls with the corner much as a buffer's does).  ``make sram-gate``
 runs the wrapper against a memory of its own for 20,000 cycles on three
-seeds, with enables that change in the high phase, and fails on four broken
+seeds, with enables that change in the high phase, and fails on five broken
 copies: a gate always open, one that ignores the test enable, one enabled
-by writes alone, and a plain AND gate.
+by writes alone, a macro whose ``ce_in`` is held high, and a plain AND
+gate.

@@ -12,14 +12,16 @@ mkdir -p "$out"
 
 # wrappers
 # The wrapper as written must pass, and each broken copy must fail, so that the bench is seen to catch a gate that
-# is always open, one that ignores the test enable, one enabled by writes alone, and a plain AND gate that glitches.
+# is always open, one that ignores the test enable, one enabled by writes alone, a macro whose ce_in is held high,
+# which differs only in test mode, and a plain AND gate that glitches.
 cp rtl/rsc_sram_256x256.v "$out/good.v"
 sed "0,/\.enable(enable)/s//.enable(1'b1)/" rtl/rsc_sram_256x256.v > "$out/open.v"
 sed "0,/\.test_enable(test_enable)/s//.test_enable(1'b0)/" rtl/rsc_sram_256x256.v > "$out/no_test.v"
 sed "0,/\.enable(enable)/s//.enable(enable \& write)/" rtl/rsc_sram_256x256.v > "$out/writes_only.v"
+sed "s/\.ce_in(enable)/.ce_in(1'b1)/" rtl/rsc_sram_256x256.v > "$out/ce_high.v"
 sed -e '/^rsc_sram_clock_gate u_gate (/,/^);/d' -e 's/^wire macro_clock;/wire macro_clock = clock \& (enable | test_enable);/' \
     rtl/rsc_sram_256x256.v > "$out/and_gate.v"
-for wrapper in open no_test writes_only and_gate; do
+for wrapper in open no_test writes_only ce_high and_gate; do
     if cmp -s "$out/good.v" "$out/$wrapper.v"; then
         echo "sram gate: the $wrapper copy is unchanged"
         exit 1
@@ -28,7 +30,7 @@ done
 
 sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" tests/models/ICGx2_ASAP7_75t_R.v > "$out/ICGx8DC_ASAP7_75t_R.v"
 failed=0
-for wrapper in good open no_test writes_only and_gate; do
+for wrapper in good open no_test writes_only ce_high and_gate; do
     printf "%s\n" "$out/ICGx8DC_ASAP7_75t_R.v" tests/models/fakeram7_256x256.v rtl/rsc_sram_clock_gate.v \
         "$out/$wrapper.v" tb/sram_gate_tb.sv > "$out/$wrapper.f"
     for seed in $seeds; do
