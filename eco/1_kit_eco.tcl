@@ -210,10 +210,31 @@ global_route -allow_congestion -congestion_report_file $build_dir/reports/1_kit_
 estimate_parasitics -global_routing
 report_stage 1_kit_eco.replaced
 
+# The frozen tree is kept cell for cell, but hold repair nudges the cells beside the buffers that it places, so the
+# tree's buffers and inverters are held in place and against resizing while repair runs.
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend tree_cells [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $tree_cells]
+foreach name $tree_cells {
+    [$block findInst $name] setPlacementStatus LOCKED
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -few_cells -skip_size_down -skip_remap -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $cts(hold_margin) -skip_cell_moves -skip_placing_again
+foreach name $tree_cells {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 legalize $frozen_places
 
 # A net keeps its wires only if its pins and their cells are those of the frozen layout; a Vt swap keeps the
