@@ -21,6 +21,10 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 09   kit-update ECO              final            +18.8      0            +7.1        --        0          11,989.7
 11   release, frozen design      final            +31.9      0            +5.3        6         0          11,791.9
 11   release, ECO                final            +18.8      0            +7.1        --        0          11,989.7
+13   1.1: x2 SRAM gates          global route     +14.9      0            +6.5        --        --         --
+13   1.1: gates and buffers      final            +20.2      0            +3.0        --        0          11,887.5
+13   1.1: test enable repaired   final            +16.5      0            +7.4        --        --         11,854.6
+13   1.1: outline held           final            +10.9      0            +3.8        4         0          11,834.3
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
@@ -29,6 +33,11 @@ only the symbol buffer narrowed, and runs 04 to 07 the netlist of commit
 has no row.  Rows 09 and 11 give the sign-off's figures of the final layouts.  The ECO
 repairs the routed database, so it has no first global route, and run 11
 rebuilt the layout of run 07's second row and its ECO from a clean checkout.
+
+The rows of record 13 are the layout runs of release 1.1.  Its second and
+fourth rows give the sign-off's figures of a whole run, its third the flow's
+final report, and its first the flow's global route; the runs that the record
+names but that stopped early have no row.
 
 Records 09 to 11 follow the layout runs.  Record 09 is the whole sign-off of
 the kit-update ECO, record 10 the worst paths of the final sign-off of both

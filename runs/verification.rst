@@ -79,3 +79,42 @@ DMRS 2     338.570            3T - 500 = 338.578
 The direct measurements agree with the formula of the locked goal within
 8 ns, and the worst is 344.99 us against 360.  With the limit lowered to
 300 us the script failed, as it should.
+
+Release 1.1
+-----------
+
+The whole sign-off of release 1.1's frozen layout (run record 13) ran the
+locked bench on the RTL with the SRAM clock gates: all twelve runs passed,
+the workload gave the same 32.201 cycles a RE-antenna and 279.526 us a
+symbol as release 1.0, lines stayed at 100% (1,105 of 1,105) and branches at
+99.8% (538 of 539), and the gate-level runs passed on the synthesized and
+final netlists.  The mutant check caught 26 of 30 mutants and 20 of 20 in
+control logic, against 27 of 30 and 20 of 20 in release 1.0.  Three of the
+four survivors are release 1.0's, listed above.  The new one is
+``gen_column[0].enable[0]`` stuck at 1 at ``ce_in`` of ``u_bank0_ram0``:
+with the gate, the macro sees an edge only in a cycle whose ``enable`` is
+high, so a ``ce_in`` held high changes nothing in function and shows only in
+test mode, where the gate is open.  The locked bench runs only in function,
+so the better test is the SRAM gate bench, which now has a broken copy of
+the wrapper with ``ce_in`` held high, and fails on it.
+
+Two benches were added for the gates, each beside the locked ones and each
+seen to fail on broken copies of the RTL.
+
+=====================  ====================================================  ==================================
+bench                  what it checks                                        broken copies that fail
+=====================  ====================================================  ==================================
+``make sram-gate``     the wrapper against a memory of its own, 20,000       gate always open, test enable
+                       cycles on three seeds: one macro edge in each access  ignored, enabled by writes alone,
+                       cycle and in each test-mode cycle and none in any     ``ce_in`` held high, plain AND gate
+                       other, edges only on the clock's edges, every read
+                       word, a write at the first edge
+``make sram-capture``  the top-level bench's passthrough, collisions and     columns that select a cycle late,
+                       workload cases, with every capture of macro read      profile read taken one state late
+                       data checked against a read edge of that macro at
+                       the edge before
+=====================  ====================================================  ==================================
+
+The copy with the late profile read passes the locked bench, because the
+gated macro keeps its read data, and fails the capture bench; the copy with
+late column selection fails both.

@@ -1,0 +1,125 @@
+Release 1.1: SRAM clock gates
+=============================
+
+Release 1.1 gates each SRAM's clock with its ``ce_in``, for the reason of run
+record 12, and keeps release 1.0's outline, macro places and orientations,
+pin order and places, and power grid.  This record gives the layout runs
+that led to it, the reads of the SRAM clocks at every corner, and the whole
+sign-off of both configurations against release 1.0.
+
+Layout runs
+-----------
+
+Every run is the whole flow from synthesis at 4 threads.  Setup is at SS and
+hold at FF, from the flow's own reports unless the sign-off is named.
+
+===  ===================================  =====================================================================
+run  change                               result
+===  ===================================  =====================================================================
+1    x2 clock gate in the wrapper, fed    the x2 gate drives the macro's 25 fF clock pin with 148.2 ps of slew
+     from the tree in place of release    at SS, against 60 ps; 22 clock pins over the limit after the tree;
+     1.0's branch buffer                  not carried on
+2    x8 gate (``rsc_sram_clock_gate``),   the gate's own clock pin, fed over a long wire from the tree net,
+     fed straight from the tree net       had 156.0 ps at SS; the tree stage, which now stops on slew at an
+                                          SRAM clock pin or its gate's, stopped there
+3    a BUFx4 beside each gate takes the   clean tree; final setup +16.7 ps, hold +4.5 ps; whole sign-off 27
+     long wire, the gate and macro see    passed, electrical failed: the test enable's net reached 347 ps of
+     short ones                           slew at 10 gate pins against 320 ps, since the moved gates stretch it
+                                          and case analysis hides it from repair; power 83.71 mW; the die
+                                          came out 189.950 x 265.930 um, smaller than release 1.0's
+4    the tree stage repairs the test      the net's slew fell from 360 to 246 ps in the flow's estimate; the
+     enable's net with the case           die still followed the netlist
+     analysis lifted
+5    release 1.0's die width and column   outline, macros, 433 pins and grid equal release 1.0's (section
+     B held in the floorplan              Unchanged outline); final setup +8.5 ps, hold +4.6 ps in the flow;
+                                          this is release 1.1
+===  ===================================  =====================================================================
+
+Runs 3 and 4 differ only from the tree stage on; run 4 was rebuilt in the
+main build folder and came out byte-identical.  The floorplan derived the
+die from the netlist's area, which fell by 30 um2 with the new synthesis, so
+run 5 holds release 1.0's die width and the place of macro column B in the
+flow's settings and only checks that the netlist fits (utilization 55.74%
+against 55.90%).
+
+Unchanged outline
+-----------------
+
+``make compare-release REFERENCE=DIR`` compares the layout of this build
+with release 1.0's build folder DIR, made from commit a131d2c with ``make
+views``.  Here DIR was the build of run 11's rebuild of release 1.0, whose
+final DEF is the one that run 11 names (SHA-256 97685027).  It runs three
+comparisons, each seen to fail on a bad input.
+
+* ``scripts/check_eco.py`` without ``--banned`` reads both final DEFs and
+  compares the die area and rows, every fixed cell (the 11 macros with their
+  places and orientations, and the 6,376 tap cells), all 433 pins with their
+  shapes, and the wiring of VDD and VSS with the vias that it uses.  It
+  passed, and it failed on the layout of run 4, whose die differed.
+* ``scripts/pin_order.py --compare`` found the same 431 signal pins in the
+  same order, on the same layers and at the same places, and the same supply
+  pins.
+* ``cmp`` found the pin-order file (``dibba_rsc.pins.csv``) and the LEF
+  abstract (``dibba_rsc.lef``) of the hand-off views byte for byte equal to
+  release 1.0's.
+
+Power
+-----
+
+The tables come from the whole sign-off of release 1.1's frozen layout, by
+the same script and command as run record 12.
+
+.. include:: 13_power_tables.rst
+
+SRAM clocks at every corner
+---------------------------
+
+``make sram-clocks`` reads the final database at one corner a session, with
+that corner's libraries, the block's own constraints and the sign-off's
+extracted parasitics of the corner (``parasitics/SS.spef``, ``TT``, ``FF``),
+and writes one line a macro: the slew at the macro's clock pin and at its
+gate's clock pin, the macro's clock arrival less the mean arrival at the
+registers that launch into it (skew in) and that capture from it (skew out),
+the spread of those registers' arrivals, and the worst hold and setup
+slack at its inputs, the setup slack behind its outputs, and the setup and
+hold of its gate's enable.  It runs after the whole sign-off, as one of the
+own checks.  The reports of the frozen layout are committed in
+``runs/13_sram_clocks/``; the table gives the worst of the eleven macros,
+in ps.
+
+======  =====  =====  ============  ============  ========  ========  =========  ========
+corner  slew   gate   skew in       skew out      hold in   setup in  setup out  gate su
+======  =====  =====  ============  ============  ========  ========  =========  ========
+SS      41.5   34.6   -98.7/-49.3   -75.3/-25.1   76.8      189.5     110.5      212.0
+TT      26.9   24.0   -81.5/-38.6   -56.7/-19.5   37.2      355.0     310.0      441.0
+FF      19.4   18.8   -70.9/-32.0   -46.2/-15.8   14.6      411.6     352.8      567.3
+======  =====  =====  ============  ============  ========  ========  =========  ========
+
+Every macro is clocked ahead of the registers around it, by 49 to 99 ps at
+SS against the flow's aim of 70 ps, so its inputs have hold to spare and its
+read data leaves early.  The worst hold at an SRAM input is 14.6 ps at FF,
+on the profile macro's write data from ``u_window.profile_word[11]``, and
+the worst setup of a gate's enable is 212.0 ps at SS, where the enable's
+flop ``gen_column[2].enable[0]`` reaches ``u_bank1_ram0``'s gate through an
+inverter and a buffer in 386 ps and the gate asks 126 ps of setup.  The slews at the macro pins and at the
+gates' clock pins stay under 42 ps at SS, within the 60 ps limit that the
+sign-off applies at TT.  These reads use the flow's timer, not the
+sign-off's, with the same constraints and parasitics; the sign-off's own
+slack, clock and electrical checks cover the same pins among all others.
+
+The worst hold path at FF and the worst gate setup at SS, shortened from
+``frozen_FF.rpt`` and ``frozen_SS.rpt``::
+
+    Endpoint: u_window.u_profile_ram.u_macro (min, FF)
+       220.2   clock at u_window.profile_word[11]$_DFF_P_/CLK
+       276.0   data arrival at u_profile_ram.u_macro/wd_in[11]
+       211.4   macro clock, after uncertainty and reconvergence pessimism
+        50.0   library hold time
+        14.6   slack (MET)
+
+    Endpoint: u_symbol_buffer.u_bank1_ram0.u_gate.u_cell (clock gating check, max, SS)
+       481.8   clock at u_symbol_buffer.gen_column[2].enable[0]$_DFF_P_/CLK
+       867.8   data arrival at u_bank1_ram0.u_gate.u_cell/ENA
+      1205.6   gate clock at the next edge, after uncertainty and pessimism
+      -125.8   library setup time
+       212.0   slack (MET)
