@@ -338,42 +338,52 @@ LANES = 4 and one RE a cycle over subcarriers that pass through.
 Power by macro
 ~~~~~~~~~~~~~~
 
-The power and IR analyses count each macro at about 7.1 mW.  Of this, 4 mW is
-the figure of the requirements (section Targets), which the sign-off
-configuration adds to each instance (``[power] macro_mw`` in
-``signoff/dibba_rsc.limits.toml``).  The other 3.1 mW is what the macro's
-Liberty view gives, a fixed 1.345 pJ at each clock edge (2.98 mW at
-1,105.92 MHz, whether the macro is accessed or not) and 0.129 mW of leakage.
-The view is characterized at the typical corner only, and its power does not
-depend on reads or writes, so it cannot replace the figure of the
-requirements, and the sign-off counts both.  The block's power is the
-figure ``power_mw`` of each layout's whole sign-off run.  Every figure in this
-table is an estimate.
+From release 1.1 each macro's clock passes a clock gate enabled by its
+``ce_in``, so the macro sees a clock edge only in a cycle that reads or
+writes it (and in every cycle of ``shift``).  The power and IR analyses
+count each macro at the requirements' 4 mW (section Targets), which the
+sign-off configuration adds to each instance (``[power] macro_mw`` in
+``signoff/dibba_rsc.limits.toml``), and at what the macro's Liberty view
+gives: 1.345 pJ at each clock transition and 0.129 mW of leakage.  Ungated,
+as in release 1.0, the view gave 3.1 mW a macro whether it was accessed or
+not.  Gated, it gives the leakage and the charge of the edges that the
+accesses need.  The view is characterized at the typical corner only and
+does not depend on reads or writes, so it cannot replace the figure of the
+requirements, and the sign-off counts both.  The block's power is the figure
+``power_mw`` of each layout's whole sign-off run of release 1.1 (run record
+13).  Every figure in this table is an estimate.
 
-==================================  ==========  ==========  ===========  ============  ============
-instance                            Liberty,    added, mW   used in IR,  share of      share of
-                                    mW                      mW           frozen power  ECO power
-==================================  ==========  ==========  ===========  ============  ============
-``u_bank0_ram0``                    3.108       4.0         7.108        6.12%         6.09%
-``u_bank0_ram1``                    3.111       4.0         7.111        6.13%         6.09%
-``u_bank0_ram2``                    3.107       4.0         7.107        6.12%         6.09%
-``u_bank0_ram3``                    3.113       4.0         7.113        6.13%         6.09%
-``u_bank0_ram4``                    3.109       4.0         7.109        6.12%         6.09%
-``u_bank1_ram0``                    3.105       4.0         7.105        6.12%         6.09%
-``u_bank1_ram1``                    3.105       4.0         7.105        6.12%         6.09%
-``u_bank1_ram2``                    3.105       4.0         7.105        6.12%         6.09%
-``u_bank1_ram3``                    3.105       4.0         7.105        6.12%         6.09%
-``u_bank1_ram4``                    3.105       4.0         7.105        6.12%         6.09%
-``u_profile_ram``                   3.105       4.0         7.105        6.12%         6.09%
-all eleven                          34.18       44.0        78.18        67.35%        66.96%
-==================================  ==========  ==========  ===========  ============  ============
+The access rate is the share of the workload's cycles with ``ce_in`` high,
+from the activity that the power analysis used; the rates are those of the
+table above (reads and writes together).
 
-The frozen layout's power is 116.08 mW, and the ECO's is 116.75 mW.  The
-ECO's figure for each macro is within 1 uW of the frozen one, because the
-view's power depends only on the clock and on the load of the macro's
-outputs, so only the shares differ.  In a resistive grid fed from fixed
-points each node's drop grows with every load current, so the drop at the
-requirements' 4 mW a macro alone is no larger than the drop given above.
+==================  ===========  ==========  ==========  ===========  ============  ============
+instance            access rate  Liberty,    added, mW   used in IR,  share of      share of
+                    in the       mW                      mW           frozen power  ECO power
+                    workload
+==================  ===========  ==========  ==========  ===========  ============  ============
+``u_bank0_ram0``    1.28%        0.168       4.0         4.168        4.99%         4.94%
+``u_bank0_ram1``    1.28%        0.168       4.0         4.168        4.99%         4.94%
+``u_bank0_ram2``    1.28%        0.168       4.0         4.168        4.99%         4.94%
+``u_bank0_ram3``    1.28%        0.168       4.0         4.168        4.99%         4.94%
+``u_bank0_ram4``    0.88%        0.156       4.0         4.156        4.97%         4.93%
+``u_bank1_ram0``    1.28%        0.167       4.0         4.167        4.99%         4.94%
+``u_bank1_ram1``    1.28%        0.168       4.0         4.168        4.99%         4.94%
+``u_bank1_ram2``    1.28%        0.167       4.0         4.167        4.99%         4.94%
+``u_bank1_ram3``    1.28%        0.167       4.0         4.167        4.99%         4.94%
+``u_bank1_ram4``    0.88%        0.155       4.0         4.155        4.97%         4.93%
+``u_profile_ram``   0.02%        0.130       4.0         4.130        4.94%         4.90%
+all eleven                       1.78        44.0        45.78        54.79%        54.27%
+==================  ===========  ==========  ==========  ===========  ============  ============
+
+The frozen layout's power is 83.57 mW and the ECO's 84.35 mW, against
+116.08 and 116.75 mW in release 1.0 and the goal of 90.0 mW.  The view's
+part of the eleven macros fell from 34.18 to 1.78 mW, of which 1.42 mW is
+leakage.  The eleven gates take 0.009 mW and their BUFx4 buffers 0.058 mW,
+where release 1.0's eleven BUFx8 branch buffers took 0.194 mW.  In a
+resistive grid fed from fixed points each node's drop grows with every load
+current, so the drop at the requirements' 4 mW a macro alone is no larger
+than the drop given above.
 
 Not checked
 -----------
