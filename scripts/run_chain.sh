@@ -12,8 +12,9 @@ python3 model/make_cases.py --out $work/cases chain
 
 # bench
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" tests/models/ICGx2_ASAP7_75t_R.v > $work/ICGx8DC_ASAP7_75t_R.v
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module dibba_rsc_tb --Mdir $work/obj -o bench \
-    $files tests/models/*.v tb/dibba_rsc_tb.sv > $work/build.log 2>&1
+    $files tests/models/*.v $work/ICGx8DC_ASAP7_75t_R.v tb/dibba_rsc_tb.sv > $work/build.log 2>&1
 
 # T from the workload, then the chain
 $work/obj/bench +test=workload +period_ns=$period > $work/workload.log
