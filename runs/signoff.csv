@@ -26,12 +26,12 @@ dibba_rsc_eco,core_area_um2,49650.7
 dibba_rsc_eco,die_area_um2,50595.9
 dibba_rsc_eco,excepted_endpoints,194
 dibba_rsc_eco,exceptions,10
-dibba_rsc_eco,hold_slack_ns,0.006535
+dibba_rsc_eco,hold_slack_ns,0.006675
 dibba_rsc_eco,max_delays_ns,0.904224
 dibba_rsc_eco,period_ns,0.904224
-dibba_rsc_eco,power_mw,84.353
-dibba_rsc_eco,setup_slack_ns,0.011615
+dibba_rsc_eco,power_mw,84.3565
+dibba_rsc_eco,setup_slack_ns,0.011592
 dibba_rsc_eco,synth_cells,62434
 dibba_rsc_eco,timed_endpoints,70450
 dibba_rsc_eco,turnaround_us,344.99
-dibba_rsc_eco,wire_length_um,837550
+dibba_rsc_eco,wire_length_um,837581
