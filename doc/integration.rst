@@ -246,17 +246,21 @@ Static drop
 The IR analysis ran at the typical corner (0.7 V) with the power of the
 sign-off's workload.  The limit is 2.5% of the supply on each rail, given by
 the requirements (section Targets) for the block and the levels above it
-together, because their drops add.  The block's own drop leaves 1.13 points
-of the limit on VDD and 1.31 on VSS, so the levels above must add no more
+together, because their drops add.  The block's own drop leaves 1.58 points
+of the limit on VDD and 1.69 on VSS (ECO), so the levels above must add no more
 than that on the block's rails, or the chip must share the limit out between
 the levels in another way.
 
-=========  ==========  ====================================  ====================================
+=========  ==========  ====================================  ==============================================
 layout     power, mW   VDD drop                              VSS drop
-=========  ==========  ====================================  ====================================
-frozen     116.08      1.37% (9.57 mV) in ``u_bank1_ram3``   1.19% (8.32 mV) in ``u_bank0_ram2``
-ECO        116.75      1.37% (9.59 mV) in ``u_bank1_ram3``   1.19% (8.34 mV) in ``u_bank0_ram2``
-=========  ==========  ====================================  ====================================
+=========  ==========  ====================================  ==============================================
+frozen     83.57       0.92% (6.43 mV) in ``u_bank1_ram3``   0.80% (5.62 mV) at ``clkbuf_leaf_0__018854_``
+ECO        84.36       0.92% (6.46 mV) in ``u_bank1_ram3``   0.81% (5.68 mV) at ``clkbuf_leaf_0__018854_``
+=========  ==========  ====================================  ==============================================
+
+These are the figures of release 1.1 (run record 13).  Release 1.0, whose
+SRAMs were clocked on every edge, dropped 1.37% on VDD and 1.19% on VSS at
+116.08 and 116.75 mW.
 
 The figures are estimates, because the SRAMs' power rests on their
 typical-only view and on the figure of the requirements, as the next section

@@ -249,7 +249,9 @@ allowance                         38.4 cycles    1,105,920 / 28,800
 pass cycles at LANES = 4, 5, 6    32, 26, 22     2 ceil(64 / LANES) per RE-antenna
 symbol ends in a subframe         285.9, 785.9,  DMRS in symbols 3 and 10, SRS in symbol 13
                                   1,000.0 us
-chain turnaround                  max(T, 2T - 214.0625, 3T - 500)   three symbols queue on one tap array
+chain turnaround                  max(T, 2T -    three symbols queue on one tap array
+                                  214.0625,
+                                  3T - 500)
 largest T                         286.7 us       317,030 cycles, 33.02 cycles a RE-antenna
 ================================  =============  ===============================================
 
@@ -282,7 +284,9 @@ egress        ``rsc_egress``                  packs four cleaned REs a beat, cre
 sequencer     ``rsc_sequencer``               user table, registers, symbol schedule, pass control
 register port ``rsc_reg_port``                ``clk_reg`` side of the port and its handshake into ``clk_core``
 wrappers      ``rsc_sram_256x256``,           every macro, clock gate, synchronizer and reset synchronizer
-              ``rsc_clock_gate``, ``rsc_sync``,
+              ``rsc_sram_clock_gate``,
+              ``rsc_clock_gate``,
+              ``rsc_sync``,
               ``rsc_reset_sync``
 ============  ==============================  ==================================================
 

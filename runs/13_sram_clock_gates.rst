@@ -123,3 +123,79 @@ The worst hold path at FF and the worst gate setup at SS, shortened from
       1205.6   gate clock at the next edge, after uncertainty and pessimism
       -125.8   library setup time
        212.0   slack (MET)
+
+Kit-update ECO
+--------------
+
+The ECO ran with the same script on the 1.1 layout.  Its first whole
+sign-off failed one check: ``[frozen]`` ``clock_tree`` found the leaf buffer
+``clkbuf_leaf_5__018846_`` one site (0.054 um) east of its frozen place.
+Probes after each step of the script showed that hold repair had moved it,
+while placing a hold buffer beside it, although the buffer's own master and
+place were unchanged.  The script now sets the tree's buffers and inverters
+dont_touch and locked while repair runs, and the ECO's check, its
+``[frozen]`` table and the rest of its sign-off passed on the next run.  The
+ECO check found no banned cell left, the outline, the 6,387 fixed cells, the
+433 pins and the power grid unchanged.
+
+Whole sign-off
+--------------
+
+Both configurations ran the whole sign-off with ``--record``: the frozen
+design ended in SIGNOFF PASS with 28 checks passed, and the ECO in SIGNOFF
+PASS with 29, each with the power goal of 90.0 mW met.  The figures against
+release 1.0's runs of record 11 (slack in ps, power in mW):
+
+==================================  ===============  ===============  ===============  ===============
+figure                              1.0 frozen       1.1 frozen       1.0 ECO          1.1 ECO
+==================================  ===============  ===============  ===============  ===============
+power                               116.08           83.57            116.75           84.36
+macros (view and 4 mW each)         78.18            45.78            78.18            45.78
+registers                           18.83            18.73            18.91            18.81
+clock tree and clock gates          7.56             7.43             7.69             7.57
+logic, with repair buffers          11.51            11.62            11.97            12.19
+leakage, within the above           1.49             1.49             1.49             1.48
+setup func SS / TT / FF             +31.9 / +180.5   +10.9 / +170.0   +18.8 / +171.0   +11.6 / +163.4
+                                    / +233.5         / +236.0         / +226.3         / +230.0
+hold func SS / TT / FF              +21.6 / +13.8    +18.0 / +12.0    +23.2 / +15.4    +18.5 / +12.4
+                                    / +5.3           / +3.8           / +7.1           / +6.7
+setup shift SS / TT / FF            +807.1 / +841.7  +797.3 / +834.8  +805.2 / +840.4  +795.2 / +833.5
+                                    / +857.8         / +852.5         / +856.7         / +851.4
+hold shift SS / TT / FF             as func          as func          as func          as func
+port skew at SS                     26.5             28.6             28.9             33.2
+clock-pin slew at TT                42.6             43.6             43.5             47.3
+cells synthesized                   62,746           62,434           62,746           62,434
+cells placed                        74,252           74,944           76,572           77,018
+SLVT share (own check)              6.5%             5.7%             6.1%             @SLVT_E@
+starting utilization (own check)    55.90%           55.74%           55.90%           55.74%
+drop VDD                            1.37%            0.92%            1.37%            0.92%
+drop VSS                            1.19%            0.80%            1.19%            0.81%
+RE-antenna cycles, bench            32.201           32.201           32.201           32.201
+turnaround, goal                    344.99 us        344.99 us        344.99 us        344.99 us
+lines, branches                     100%, 99.8%      100%, 99.8%      100%, 99.8%      100%, 99.8%
+mutants, all and control            27/30, 20/20     26/30, 20/20     27/30, 20/20     26/30, 20/20
+==================================  ===============  ===============  ===============  ===============
+
+Power fell by 32.5 mW, 28%, on the frozen design and by 32.4 mW on the ECO,
+nearly all of it the macros' clock charge; the registers, the tree and the
+logic are within 0.3 mW of release 1.0.  The bench's cycle counts and the
+turnaround are unchanged.  The mutant that release 1.1 adds to the
+survivors is given in ``verification.rst``.
+
+Setup at SS is 21 ps lower on the frozen design.  The worst path is now the
+``in_valid`` port into ``u_ingest.error_pulse`` (+10.9 ps): the input is
+timed against its budget from the mean clock arrival, and the path carries
+four hold buffers that hold repair placed for the port's zero minimum delay.
+The regenerator's phase sums, the worst paths of release 1.0, come next at
++27.0 ps, and the tap lanes' paths are not among the worst fifteen of the
+report.  No path through an SRAM gate is among them: the gates' enables have
+212 ps or more of setup at SS (section SRAM clocks at every corner).  Hold
+at FF is 1.5 ps lower, on a scan link from lane 2's accumulator ring to lane
+1's (+3.8 ps), which the flow pads to 5 ps on its own estimate.  Both stay
+above their limits, and neither path touches the new gates, so these are
+differences of the new placement and repair, not a cost of the gates.  The
+port registers' spread about their mean clock arrival rose from 26.5 to 28.6
+ps on the frozen design and from 28.9 to 33.2 ps on the ECO, against a limit
+of 45.2 ps; the gates' buffers hang from tree nets as extra loads, as
+release 1.0's branch buffers did, and the worst port register is in the
+ingest, far from any macro.
