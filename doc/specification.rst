@@ -271,24 +271,24 @@ therefore never delays the symbol.
 Units
 -----
 
-============  ==============================  ==================================================
-unit          module                          function
-============  ==============================  ==================================================
-ingest        ``rsc_ingest``                  sends each beat with its word and half to the free bank
-buffer        ``rsc_symbol_buffer``           10 SRAM wrappers in four columns, a write and a read register a column
-regenerator   ``rsc_regen``                   slot setup, sequence and ramp recursions, sequence bundles
-tap array     ``rsc_tap_array``               LANES lanes, user selection and RE broadcast, sum across lanes
-tap lane      ``rsc_tap_lane``                twiddle table, complex multiplier, accumulators of its taps
-windowing     ``rsc_window``                  1/M scaling, noise threshold, profile macro
-egress        ``rsc_egress``                  packs four cleaned REs a beat, credits to the tap array
-sequencer     ``rsc_sequencer``               user table, registers, symbol schedule, pass control
-register port ``rsc_reg_port``                ``clk_reg`` side of the port and its handshake into ``clk_core``
-wrappers      ``rsc_sram_256x256``,           every macro, clock gate, synchronizer and reset synchronizer
-              ``rsc_sram_clock_gate``,
-              ``rsc_clock_gate``,
-              ``rsc_sync``,
-              ``rsc_reset_sync``
-============  ==============================  ==================================================
+=============  ==============================  ==================================================
+unit           module                          function
+=============  ==============================  ==================================================
+ingest         ``rsc_ingest``                  sends each beat with its word and half to the free bank
+buffer         ``rsc_symbol_buffer``           10 SRAM wrappers in four columns, a write and a read register a column
+regenerator    ``rsc_regen``                   slot setup, sequence and ramp recursions, sequence bundles
+tap array      ``rsc_tap_array``               LANES lanes, user selection and RE broadcast, sum across lanes
+tap lane       ``rsc_tap_lane``                twiddle table, complex multiplier, accumulators of its taps
+windowing      ``rsc_window``                  1/M scaling, noise threshold, profile macro
+egress         ``rsc_egress``                  packs four cleaned REs a beat, credits to the tap array
+sequencer      ``rsc_sequencer``               user table, registers, symbol schedule, pass control
+register port  ``rsc_reg_port``                ``clk_reg`` side of the port and its handshake into ``clk_core``
+wrappers       ``rsc_sram_256x256``,           every macro, clock gate, synchronizer and reset synchronizer
+               ``rsc_sram_clock_gate``,
+               ``rsc_clock_gate``,
+               ``rsc_sync``,
+               ``rsc_reset_sync``
+=============  ==============================  ==================================================
 
 Tap lanes
 ~~~~~~~~~
