@@ -136,13 +136,18 @@ purpose.  All figures are in ps.
 ========  ======  ============  ===============  ============  ===============
 clock     corner  frozen mean   frozen model     ECO mean      ECO model
 ========  ======  ============  ===============  ============  ===============
-clk_core  SS      417.3         281.4 to 434.6   429.3         290.0 to 446.7
-clk_core  TT      307.6         211.6 to 320.6   316.7         218.2 to 329.8
-clk_core  FF      243.3         169.6 to 253.8   250.5         175.1 to 261.1
-clk_reg   SS      428.1         411.1 to 427.2   430.2         413.1 to 429.2
-clk_reg   TT      297.7         287.0 to 297.8   299.0         288.3 to 299.1
-clk_reg   FF      223.3         215.6 to 223.8   224.3         216.5 to 224.8
+clk_core  SS      428.4         296.2 to 464.5   442.1         304.8 to 481.7
+clk_core  TT      309.7         213.7 to 333.9   319.3         219.8 to 345.7
+clk_core  FF      241.8         166.0 to 265.5   249.1         171.0 to 273.9
+clk_reg   SS      448.5         406.1 to 469.1   452.1         408.5 to 473.1
+clk_reg   TT      313.1         283.2 to 329.4   315.5         284.8 to 332.1
+clk_reg   FF      236.0         212.4 to 249.4   237.7         213.5 to 251.3
 ========  ======  ============  ===============  ============  ===============
+
+These figures are release 1.1's (run record 14).  At SS its mean arrival is
+11.1 ps later than release 1.0's on ``clk_core`` (417.3 ps) and 20.4 ps
+later on ``clk_reg`` (428.1 ps), so a chip top balanced to release 1.0 must
+take these figures.
 
 The delays that the block allows outside its ports are those of the
 requirements, section Targets.  Each input is timed from a BUFx2_ASAP7_75t_R

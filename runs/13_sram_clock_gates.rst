@@ -199,3 +199,26 @@ ps on the frozen design and from 28.9 to 33.2 ps on the ECO, against a limit
 of 45.2 ps; the gates' buffers hang from tree nets as extra loads, as
 release 1.0's branch buffers did, and the worst port register is in the
 ingest, far from any macro.
+
+Further DRC draws
+-----------------
+
+The DRC check of the sign-off runs the kit's deck on 108 of the die's 540
+windows, drawn by the run's seed.  Besides the whole runs (seed 0), each
+layout ran ``signoff run CONFIG --only drc --seed N -j 3 --out
+build/signoff_seeds/LAYOUT_seedN`` for N = 1 to 4 (the ECO's seed 4 at -j 4),
+each into a folder of its own.  ``scripts/drc_windows.py`` names each window
+by the digest of its clip and counts the different windows over the five
+runs of each layout.
+
+======  ====================  ==================================  ====================
+layout  runs                  windows                             result
+======  ====================  ==================================  ====================
+frozen  seeds 0, 1, 2, 3, 4   108 each, 217 different of 540      pass, 0 violations
+ECO     seeds 0, 1, 2, 3, 4   108 each, 217 different of 540      pass, 0 violations
+======  ====================  ==================================  ====================
+
+The draws overlap far more than independent draws of a fifth would, so five
+runs reach only 40% of the windows; the other 323 of each layout were not
+checked.  Every run's markers lay only in the rules that stock blocks break
+too, which the check does not judge.

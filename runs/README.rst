@@ -25,6 +25,8 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 13   1.1: gates and buffers      final            +20.2      0            +3.0        --        0          11,887.5
 13   1.1: test enable repaired   final            +16.5      0            +7.4        --        --         11,854.6
 13   1.1: outline held           final            +10.9      0            +3.8        4         0          11,834.3
+14   release 1.1, frozen design  final            +10.9      0            +3.8        4         0          11,834.3
+14   release 1.1, ECO            final            +11.6      0            +6.7        --        0          12,025.0
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
@@ -42,7 +44,12 @@ names but that stopped early have no row.
 Records 09 to 11 follow the layout runs.  Record 09 is the whole sign-off of
 the kit-update ECO, record 10 the worst paths of the final sign-off of both
 layouts and the check of the crossings, and record 11 the run of ``make
-signoff`` from a clean checkout.  ``signoff.csv`` holds the main figures of
+signoff`` from a clean checkout.  Records 12 to 14 belong to release 1.1:
+record 12 is where release 1.0's power goes, the reason for the SRAM clock
+gates, record 13 the layout runs, the SRAM clocks at each corner, the whole
+sign-off of both configurations against release 1.0 and the further DRC
+draws, and record 14 the release run of 1.1 from a clean checkout.
+``signoff.csv`` holds the main figures of
 the whole runs of both configurations, which the sign-off's record check
 compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts
 at synthesis, and ``verification.rst`` the bench, coverage and mutant runs.
