@@ -56,7 +56,12 @@ GDS that differs, and a ``shift`` model without one scan port, with a
 renamed pin, or without the timing of one output.  A Liberty file that lacks
 only the pin group of one bit of a bus is not found by the pin comparison,
 since the bus still declares the bit; only a path check through that bit
-finds it, and the ``func`` session has no such check for every bus bit.
+finds it, and the ``func`` session has no such check for every bus bit.  The
+session that writes the views reads the ``shift`` constraints once while
+that mode has no scene of its own, which the layout tool warns about;
+the ``shift`` SDC that it writes reads back cleanly at all three corners,
+but whether that first reading changes any reference pin in it was not
+followed further.
 
 The hand-off SDC differs from the block's own constraints in these ways.
 
