@@ -40,3 +40,7 @@ WITHOUT_SCAN_OUTPUTS = python3 tools/drop_ports.py scan_out
 SIMULATE = poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps
 # The design alone starts from a random two-state value drawn from the seed, while the bench keeps its four states.
 RANDOM_START = --two-state=random:@SEED@ --two-state-module $(TOP)
+
+# cell models for netlist simulation, followed by the model file and the Liberty files
+# Exported, because the recipes of the own checks do not pass it to their scripts.
+export CELL_MODELS = gatesyn tools/cell_models.tcl

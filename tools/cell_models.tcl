@@ -1,0 +1,2 @@
+read_liberty {*}[lrange $argv 1 end]
+write_cell_models [lindex $argv 0]
