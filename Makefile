@@ -171,13 +171,14 @@ sram-gate:
 sram-capture:
 	env SIMULATE="$(SIMULATE)" RTL="$(RTL)" sh scripts/sram_capture.sh $(BUILD)/sram_capture
 
-ci: bench sram-gate sram-capture place equivalence early floorplan-check
+ci: model-check chain bench sram-gate sram-capture place equivalence early floorplan-check
 
-# The whole sign-off rebuilds both designs from the sources, runs the command on each, the own checks on each and
-# the views of each. Every step runs, and the target fails after the last one when any step failed.
+# The whole sign-off runs the model checks and the turnaround test, rebuilds both designs from the sources, runs the
+# command on each, the own checks on each and the views of each. Every step runs, and the target fails after the last
+# one when any step failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-frozen own-checks eco signoff-eco own-checks-eco views views-eco
+SIGNOFF_STEPS := model-check chain signoff-frozen own-checks eco signoff-eco own-checks-eco views views-eco
 .PHONY: signoff-frozen own-checks-eco
 signoff:
 	failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -325,7 +326,7 @@ model-check:
 # The chain plays the slot-1 DMRS, the SRS and the next subframe's DMRS and measures each turnaround, far beyond the
 # bench's time limit.
 chain:
-	sh scripts/run_chain.sh
+	env SIMULATE="$(SIMULATE)" sh scripts/run_chain.sh
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_ECO)

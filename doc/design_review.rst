@@ -79,8 +79,8 @@ covers it.
      - medium
      - The workload measures one full-window symbol, and the locked goal
        derives the chain's turnaround from it.
-     - Bench workload figures; the chain test outside sign-off (make chain)
-       measures every turnaround directly.
+     - Bench workload figures; the chain test (make chain, run by make ci
+       and make signoff) measures every turnaround directly.
    * - R8
      - At 60 mW of logic in 0.0105 mm2 a 50 um bump column drops about 3.0%,
        over the 2.5% limit.

@@ -6,16 +6,15 @@ out=$2
 shift 2
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+test -n "${CELL_MODELS:-}" || { echo "netlist models: CELL_MODELS is not set"; exit 1; }
 test -f "$netlist" || { echo "netlist models: no netlist $netlist"; exit 1; }
+test $# -gt 0 || { echo "netlist models: no Liberty files"; exit 1; }
 mkdir -p "$out"
 
 # logic and sequential cells from Liberty
 # Flops come out with nonblocking assignments, so a deeper clock tree branch cannot race the data in zero delay.
-commands=""
-for liberty in "$@"; do
-    commands="$commands read_liberty -ignore_miss_func $liberty;"
-done
-yosys -q -l "$out/cells.log" -p "$commands write_verilog -noattr $out/cells.v"
+$CELL_MODELS "$out/cells.v" "$@" > "$out/cells.log" 2>&1 ||
+    { echo "netlist models: no cell models, see $out/cells.log"; exit 1; }
 
 # Liberty leaves out the clock gates, so every size and flavour in the netlist gets the project's model under its name.
 for cell in $(grep -oE '^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+' "$netlist" | sort -u); do

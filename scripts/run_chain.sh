@@ -2,23 +2,35 @@
 set -e
 cd "$(dirname "$0")/.."
 
+test -n "${SIMULATE:-}" || { echo "chain: SIMULATE is not set"; exit 1; }
 work=build/chain
 period=0.904224
 limit_us=360
+rm -rf $work
 mkdir -p $work
 
 # case
 python3 model/make_cases.py --out $work/cases chain
 
 # bench
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" tests/models/ICGx2_ASAP7_75t_R.v > $work/ICGx8DC_ASAP7_75t_R.v
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module dibba_rsc_tb --Mdir $work/obj -o bench \
-    $files tests/models/*.v $work/ICGx8DC_ASAP7_75t_R.v tb/dibba_rsc_tb.sv > $work/build.log 2>&1
+{
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+    ls tests/models/*.v
+    echo $work/ICGx8DC_ASAP7_75t_R.v
+    echo tb/dibba_rsc_tb.sv
+} > $work/design.f
+
+run() {
+    name=$1
+    shift
+    $SIMULATE -f $work/design.f --top dibba_rsc_tb +period_ns=$period "$@" > $work/$name.log 2>&1 ||
+        { echo "chain: the $name run failed, see $work/$name.log"; exit 1; }
+}
 
 # T from the workload, then the chain
-$work/obj/bench +test=workload +period_ns=$period > $work/workload.log
-$work/obj/bench +case_dir=$work/cases/chain +period_ns=$period > $work/chain.log
+run workload +test=workload
+run chain +case_dir=$work/cases/chain
 
 # figures and the bound
 python3 - $work/workload.log $work/chain.log $limit_us <<'EOF'
