@@ -20,6 +20,7 @@
     "rtl/rsc_tap_array.v",
     "rtl/rsc_window.v",
     "rtl/rsc_egress.v",
+    "rtl/rsc_revision.v",
     "rtl/rsc_sequencer.v",
     "rtl/rsc_reg_port.v",
     "rtl/dibba_rsc.v"

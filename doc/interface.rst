@@ -100,7 +100,9 @@ address that is not listed reads 0 and ignores writes.
 ===============  =========  ======  ====================================================
 address          name       access  fields
 ===============  =========  ======  ====================================================
-0x0000           ID         RO      0x52534301
+0x0000           ID         RO      0x52534301, bits 31:8 0x525343, bits 7:0 revision
+                                    0x01, set by metal alone (specification, ECO
+                                    provisions)
 0x0001           CONTROL    RW      bit 0 group hopping enable, bit 1 sequence hopping
                                     enable, bit 8 flush (write 1, reads 0)
 0x0002           CELL       RW      bits 8:0 N_ID, bits 20:16 delta_ss

@@ -50,7 +50,9 @@ module rsc_sequencer (
     output [5:0] symbol_id
 );
 
-localparam [31:0] IDENTITY = 32'h52534301;
+// The identity reads 0x525343 and the revision: the block's name in ASCII and a revision that metal alone can change.
+localparam [23:0] IDENTITY = 24'h525343;
+localparam [7:0] REVISION = 8'h01;
 
 localparam [2:0] SETUP_IDLE = 3'd0;
 localparam [2:0] SETUP_COMPACT = 3'd1;
@@ -658,7 +660,15 @@ wire [7:0] read_decode = {core_address[15:4] == 12'h001,
                           core_address == 16'h0001,
                           core_address == 16'h0000};
 wire [31:0] entry_value = entry_valid[table_index] ? {3'b100, table_word} : 32'd0;
-wire [31:0] register_value = ({32{read_select[0]}} & IDENTITY)
+wire [7:0] revision;
+
+rsc_revision #(
+    .REVISION(REVISION)
+) u_revision (
+    .revision(revision)
+);
+
+wire [31:0] register_value = ({32{read_select[0]}} & {IDENTITY, revision})
                            | ({32{read_select[1]}} & {30'd0, sequence_hop, group_hop})
                            | ({32{read_select[2]}} & {11'd0, cell_delta, 7'd0, cell_number})
                            | ({32{read_select[3]}} & noise_threshold)

@@ -14,7 +14,7 @@ mkdir -p "$out"
 # The RTL as written must pass.  Two broken copies take the read data a cycle late, the symbol buffer's columns
 # through a second selection stage and the windowing's profile read in a later state, and each must fail here.
 sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" tests/models/ICGx2_ASAP7_75t_R.v > "$out/ICGx8DC_ASAP7_75t_R.v"
-models="tests/models/ICGx2_ASAP7_75t_R.v $out/ICGx8DC_ASAP7_75t_R.v tests/models/fakeram7_256x256.v"
+models="tests/models/ICGx2_ASAP7_75t_R.v $out/ICGx8DC_ASAP7_75t_R.v tests/models/TIEHIx1_ASAP7_75t_R.v tests/models/TIELOx1_ASAP7_75t_R.v tests/models/fakeram7_256x256.v"
 sed -e 's/^        reg \[COUNT-1:0\] selected;/&\n        reg [COUNT-1:0] selected_late;/' \
     -e 's/^                selected <= enable & {COUNT{~write}};/                selected_late <= enable \& {COUNT{~write}};\n                selected <= selected_late;/' \
     -e 's/^                selected <= {COUNT{1.b0}};/&\n                selected_late <= {COUNT{1'"'"'b0}};/' \
