@@ -574,6 +574,153 @@ both clocks run at 100 MHz and every clock gate is open, the SRAM clock
 gates included, because its test enable follows ``test_mode`` or
 ``scan_en``.
 
+ECO provisions
+--------------
+
+From release 1.2 the block is ready for a fix that changes the metal layers
+alone.  It carries spare groups spread over its logic, a revision field that
+a metal change sets, and a scripted stage that reroutes such a change on
+metal and vias and keeps every base layer.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds the cells below, chosen from those that the netlist uses
+most (INVx1 15,454, SDFHx1 15,280, BUFx2 5,852, OR2x2 2,573, AND2x2 2,501,
+AO21x1 1,526, XOR2x2 1,115, NOR2x1 1,006 and NAND2x1 609 in release 1.1's
+layout) for the fixes that a block of this kind expects.
+
+==============  =========  ==================================================
+cell            per group  fixes
+==============  =========  ==================================================
+SDFHx1          3          a new register bit
+INVx1           4          an inverted condition, Q from the flop's QN
+NAND2x1         3          an added condition, a synchronous reset
+NOR2x1          3          an added condition, a synchronous reset
+AND2x2          2          a gate on read data, an added condition
+OR2x2           2          an added term, a sticky bit's set
+AO21x1          2          an added term with its condition
+AO22x1          2          a mux select, a register enable
+XOR2x2          1          an inverted or compared bit
+BUFx2           2          a hold delay (the flow's hold buffer), a repeater
+TIEHIx1         1          a constant changed to 1
+TIELOx1         1          the group's tie, and a constant changed to 0
+==============  =========  ==================================================
+
+A group is 26 cells and 2.97 um2, placed as five rows of cells 2.7 um wide
+(2.7 x 1.35 um before legalization).  One group serves one fix of each kind,
+or two register bits each with an enable and a synchronous reset (a flop, an
+AO22x1, two INVx1 and a NOR2x1 each) and a third with a synchronous reset
+alone.
+
+Sixty groups take 178.5 um2, 1.66% of the standard-cell area at their
+placement and about 1.5% of the final layout's (fill, taps and decap aside).
+The share is chosen between the bounds of 1% and 3% for two reasons.  At 1%
+a group would hold about 16 cells, too few for a register bit beside one fix
+of each other kind.  Each point of utilization adds as much to the channels'
+density, where the global route of release 1.1 already ended with a few edges
+over capacity.  The synthesized netlist of release 1.2 fills 56.2% of the
+core's free area, the floorplan's 57% bound reads the netlist alone, and the
+spares come on top: 0.9 points at 1.5%, and 1.9 points at 3%.
+
+Every standard cell lies within 30 um of a group's center.  The stage that
+places them runs after the scan chains are stitched on the first global
+placement.  It puts a group at the middle of the cells in each 24 um square
+that holds at least 20 cells or ports, and then one at each cell or port
+that no group reaches within 22 um, until all are reached.  The 8 um between
+the 22 um of the stage and the 30 um of the limit is for legalization and
+for the cells of the tree and of repair.  A port counts at the nearest place
+that takes cells, where the next stage puts its buffer, so groups stand in
+the west port strip and along the north edge too.  No group stands on a
+macro's halo, on the 3 um in front of a macro's pins, in a channel mouth or
+in the bands above and below the columns, so that no group narrows a routing
+channel where every route turns.  Groups are legalized with the other cells
+and stand between the taps, fill and decap like any cell.
+
+Spare connections
+~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flops' CLK, D, SE and SI included, is tied to
+the group's own TIELOx1, and every output is left open.  A tied-low input
+leaves each gate at a constant output, so the spares draw leakage only.
+
+The spare flops' clocks are tied low, not hung on a leaf of the tree.  On
+the tree, the 180 flops would load it with about 86 fF of clock pins,
+charge clock power at every edge (about 0.2 mW at release 1.1's figure of
+1.2 uW a register), and take part in skew balancing and hold repair, for
+flops that hold nothing.  A later fix joins a spare flop's CLK to the
+nearest leaf net of its clock, which is at most a group's reach away, and
+that fix's sign-off times the leaf with its added pin.  The flops have no
+reset pin (no ASAP7 scan flop has one); a register bit built from spares
+takes its synchronous reset through a NOR2x1 or an AND2x2 of its group.
+Scan enable and scan input are tied low, so no spare joins a chain: the
+eight chains, their lockups and their flush are those of the logic alone.
+A spare flop powers up in an unknown state, keeps it, since its clock never
+rises, and drives nothing.
+
+The layout holds the gates, the tie cells and the tie nets against repair,
+so that no repair step resizes, buffers or removes them.  The flops are not
+held, since the tree builder refuses a held register even off the tree, and
+with every pin tied no repair step reaches them.
+
+A fix joins a spare flop's CLK to the leaf net of the clock, or the output of
+the clock gate, that the new register belongs to.  A group stands within
+30 um of every register, so a leaf of the tree is always near, but the
+nearest leaf of a given gated clock or of ``clk_reg`` may be further, and the
+fix's sign-off times the leaf with its added pin.  Groups hold no clock gate,
+lockup latch or tree buffer, so a fix that needs a new clock gate is not a
+metal-only fix.  A spare flop in use stays off the scan chains unless the fix
+also threads it into one.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The ID register reads 0x525343 in bits 31:8 and the revision in bits 7:0,
+0x01 in release 1.2.  Each revision bit comes from a pair of cells of its
+own in ``rsc_revision``, a TIEHIx1 (``rev_bit[i].u_high``) and a TIELOx1
+(``rev_bit[i].u_low``), and is wired to one of them.  The other stands beside
+it with its output open.  Both are kept through synthesis (a keep attribute)
+and layout (held against repair), and no cell serves two bits.  The read
+multiplexer sees each bit only through a cell's output pin, which synthesis
+can't evaluate, so it can't fold the revision into the multiplexer's logic.
+A metal change moves the bit's load pins from one cell's output to the
+other's, which sets any revision one bit at a time.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO starts from the routed database of the release, after fill
+and decap.  Its patch names the spare pins to connect to which nets, the
+pins to take off their nets, and the revision to set.  The stage applies the
+patch, removes the wires of every net whose pins changed, routes those nets
+again on the signal layers, and writes the DEF and GDS.  It adds, removes,
+resizes and moves no cell, filler, tap or decap.
+
+The stage routes the whole design globally to set up the incremental route,
+and the detailed router may move wires of untouched nets beside the changed
+ones, on metal and vias only.  The kit's technology LEF has no antenna rules,
+so the antenna check finds nothing, and a fix that adds no cell could add no
+diode; the router's choice of layers is the only antenna measure.
+
+The change is first written as RTL, and its netlist is synthesized from that
+RTL.  The ECO is then signed off as a configuration of its own, with the
+start database's base layers, pins, pin order and outline kept and checked
+unchanged, equivalence against the new RTL's netlist, and the layout,
+routing, DRC, LVS and timing checks.  A spare flop keeps its instance name,
+and equivalence pairs it with the new RTL's register by its function.  An own
+comparison lists the cells, places, nets and wires of both layouts as well.
+The testbench, the model and the test cases expect the ID 0x52534301, so a
+change of the revision changes them with it, and a trial that is not
+released is not judged by them.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The spares add no clock pin to the tree, so the tree of release 1.2 is built
+as release 1.1's.  The mean clock arrival at the registers of each clock
+stays within 10 ps of release 1.1's at SS, TT and FF, so that a chip top
+balanced to release 1.1 needs no change.
+
 RTL freeze
 ----------
 
@@ -587,3 +734,9 @@ Release 1.1 changes the RTL once, for the SRAM clock gates of the Memories
 and Power sections, on the reason of run record 12 (where release 1.0's
 power goes).  It keeps release 1.0's outline, macro places and
 orientations, pin order and pin places, and power grid.
+
+Release 1.2 changes the RTL once, for the revision cells of the ECO
+provisions section, which a block needs before tape-out so that a later fix
+can show in the ID without a new mask set (run record 15).  It keeps release 1.0's outline, macro places and
+orientations, pin order and pin places, and power grid, and adds no
+function.
