@@ -196,11 +196,13 @@ signoff-frozen: $(GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 FINAL_NETLIST := $(call stage_or_missing,$(FINAL_STAGE),final,v)
 CHAIN_REPORT := $(BUILD)/reports/$(call last_stage,%_scan_stitch).chains.rpt
 CELL_LIBERTY := $(filter-out %/fakeram7_256x256.lib,$(LIBERTY))
+CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 
 # $(1) suffix of the targets, $(2) build folder, $(3) final stage, $(4) final DEF, $(5) kit, $(6) synthesized netlist,
 # $(7) the design's sign-off folder, $(8) further checks
 define own_checks
-.PHONY: scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) own-checks$(1)
+.PHONY: scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) spares-check$(1) own-checks$(1)
 scan-shift$(1): $(2)/$(3).v
 	env SIMULATE="$$(SIMULATE)" sh scripts/scan_shift.sh $(2)/$(3).v $$(CHAIN_REPORT) $(2)/scan_shift \
 		$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
@@ -231,8 +233,14 @@ sram-clocks$(1): $(2)/$(3).odb
 			$$(LAYOUT) -log $(2)/logs/sram_clocks_$$$$tag.log flow/report_sram_clocks.tcl || exit 1; \
 	done
 
+# The spare groups and the revision cells of the ECO provisions, on the final DEF and netlist.
+spares-check$(1): $(4) $(2)/$(3).v
+	mkdir -p $(2)/reports
+	python3 scripts/check_spares.py --def $(4) --netlist $(2)/$(3).v --settings flow/settings.tcl \
+		$$(addprefix --lef ,$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LEFS))) | tee $(2)/reports/spares_check.rpt
+
 own-checks$(1):
-	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) $(8); do \
+	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) spares-check$(1) $(8); do \
 		$$(MAKE) --no-print-directory $$$$check || failed=1; \
 	done; \
 	exit $$$$failed

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 5_scan_stitch
+read_stage 5_spares
 
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 

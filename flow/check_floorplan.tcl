@@ -360,9 +360,10 @@ proc next_link {net output} {
     }
     return {}
 }
+# Spare flops stand outside the chains, their scan pins tied low.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+    if {[$inst findITerm SI] ne "NULL" && [[$inst getMaster] getType] eq "CORE" && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

@@ -151,3 +151,32 @@ set route(clock_layers) M4-M7
 set route(top_signal_layer) M7
 set route(adjustment) {M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set route(filler) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# spare cells
+# Each group holds the mix below, from the cells that the netlist uses most, for the metal-only fixes expected: an
+# inverted or added condition, a changed constant, a register bit with enable and synchronous reset, a gate on read
+# data, a mux select and a hold delay. One tie-low cell of the group drives every spare input, the flops' clock, scan
+# enable and scan input too, and the outputs stay open. Groups stand wherever logic or ports are, spares(reach) um
+# apart at most from any cell or port after global placement, and never on a macro's pin edge, in a channel mouth or
+# in the bands above and below the columns. The specification, section ECO provisions, gives the reasons.
+set spares(mix) {
+    SDFHx1_ASAP7_75t_R 3 sdfh
+    INVx1_ASAP7_75t_R 4 inv
+    NAND2x1_ASAP7_75t_R 3 nand2
+    NOR2x1_ASAP7_75t_R 3 nor2
+    AND2x2_ASAP7_75t_R 2 and2
+    OR2x2_ASAP7_75t_R 2 or2
+    AO21x1_ASAP7_75t_R 2 ao21
+    AO22x1_ASAP7_75t_R 2 ao22
+    XOR2x2_ASAP7_75t_R 1 xor2
+    BUFx2_ASAP7_75t_R 2 buf
+    TIEHIx1_ASAP7_75t_R 1 tiehi
+}
+set spares(tie) TIELOx1_ASAP7_75t_R
+set spares(pitch) 24.0
+set spares(reach) 22.0
+set spares(min_points) 20
+set spares(row_width) 2.7
+set spares(clearance) 1.0
+# the revision cells: one tie-high and one tie-low cell for each bit of the ID register's revision field
+set spares(revision_pattern) {u_revision/rev_bit\[([0-9]+)\]/u_(high|low)$}
