@@ -198,35 +198,38 @@ proc rebalance {branches} {
     }
 }
 
-# clk_reg delay
-# In shift mode one tester clock drives both ports, and the register port's crossings into clk_core are timed as
-# ordinary paths, so a tree far earlier than clk_core's fails their hold by its whole lead. Buffers at the clk_reg
-# root delay its tree to the mean latency of clk_core's registers at the slow corner.
-proc mean_register_latency {clock} {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-set port [$block findBTerm $cts(delayed_clock)]
-set port_box [[lindex [$port getBPins] 0] getBBox]
-set location [list [to_um [$port_box xMin]] [expr {[to_um [$port_box yMin]] - $cts(delay_offset)}]]
+# clock latency
+# A chip top balanced to release 1.1 expects that release's mean register latency on each clock, so a clock whose tree
+# comes out earlier than its target at the slow corner gets delay buffers at its root, a coarse one while the
+# shortfall exceeds its delay and then fine ones. Each new buffer drives the one before it, so the first, which drives
+# the tree's root buffer and its long wire, is always a coarse one: a fine one there added 110 ps, not 27. The targets are release 1.1's latencies as this stage estimates them.
+# clk_reg's, about 10 ps above clk_core's, also holds the shift-mode crossings, where one tester clock drives both.
 set delay_buffers {}
+set latency_lines {}
 estimate_parasitics -placement
-while {[mean_register_latency clk_core] - [mean_register_latency $cts(delayed_clock)] > $cts(delay_tolerance)} {
-    set buffer [insert_buffer -buffer_cell $cts(delay_buffer) -net [get_nets -of_objects [get_ports $cts(delayed_clock)]] \
-        -location $location -buffer_name clock_delay -net_name clock_delay_net]
-    lappend delay_buffers [get_full_name $buffer]
-    estimate_parasitics -placement
+foreach {clock target} $cts(latency_target) {
+    set port [$block findBTerm $clock]
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set location [list [to_um [$port_box xMin]] [expr {[to_um [$port_box yMin]] - $cts(delay_offset)}]]
+    set start [mean_register_latency $clock]
+    set added {}
+    while {[set short [expr {$target - [mean_register_latency $clock]}]] > $cts(latency_tolerance)} {
+        set cell [expr {$short > $cts(delay_coarse_step) || [llength $added] == 0 ? $cts(delay_buffer) : $cts(delay_fine_buffer)}]
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $clock]] \
+            -location $location -buffer_name clock_delay -net_name clock_delay_net]
+        lappend delay_buffers [get_full_name $buffer]
+        lappend added $buffer
+        estimate_parasitics -placement
+    }
+    lappend latency_lines [format "%s: tree %.1f ps, with delay %.1f ps, target %.1f ps" $clock $start \
+        [mean_register_latency $clock] $target]
 }
 if {[llength $delay_buffers] > 0} {
     set_dont_touch [get_cells $delay_buffers]
 }
+set out [open $build_dir/reports/7_cts.latency.rpt w]
+puts $out [join $latency_lines \n]
+close $out
 
 # timing behind the tree
 set ::clock_tree_built 1

@@ -22,6 +22,11 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/9_final.spef
 report_stage 9_final
 report_clock_skew -digits 1 > $build_dir/reports/9_final.skew.rpt
+set out [open $build_dir/reports/9_final.latency.rpt w]
+foreach clock {clk_core clk_reg} {
+    puts $out [format "%s: mean register latency %.1f ps at the slow corner" $clock [mean_register_latency $clock]]
+}
+close $out
 report_clock_pins 9_final
 # The shift scenes are new, so they get the parasitics again.
 if {[read_shift_mode]} {

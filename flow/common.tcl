@@ -338,3 +338,15 @@ proc report_hold_ends {stage margin} {
     }
     close $out
 }
+
+# mean clock arrival at the registers of a clock at the slow corner, macros and clock gates aside
+proc mean_register_latency {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}

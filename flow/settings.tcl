@@ -139,11 +139,14 @@ set cts(macro_buffer) BUFx4_ASAP7_75t_R
 set cts(macro_lead) 70
 set cts(macro_source_registers) 4
 set cts(macro_lead_tolerance) 10
-# The clk_reg tree is delayed at its root to clk_core's mean latency, to within the tolerance.
-set cts(delayed_clock) clk_reg
+# Each clock's mean register latency at the slow corner, as this stage estimates it, is brought up to release 1.1's
+# by delay buffers at its root. Release 1.1's tree gave 469.7 and 479.6 ps here, for 428.4 and 448.5 ps at sign-off.
+set cts(latency_target) {clk_core 469.7 clk_reg 479.6}
+set cts(latency_tolerance) 8
 set cts(delay_buffer) BUFx4_ASAP7_75t_R
+set cts(delay_fine_buffer) BUFx2_ASAP7_75t_R
+set cts(delay_coarse_step) 33
 set cts(delay_offset) 3.0
-set cts(delay_tolerance) 12
 
 # routing
 set route(signal_layers) M2-M7
