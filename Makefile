@@ -323,7 +323,81 @@ signoff-eco: eco
 
 check-eco: $(ECO_BUILD)/reports/check_eco.rpt
 
-$(eval $(call own_checks,,$(BUILD),$(FINAL_STAGE),$(FINAL_DEF),$(PLATFORM_DIR),$(SYNTH_NETLIST),build/signoff/$(TOP)))
+# metal-only eco
+# A metal-only ECO patches the release's routed database. METAL_ECO holds the change twice: as a patch of the RTL, which
+# synthesis turns into the netlist that the ECO must equal, and as the patch of spare and revision connections that
+# makes it in metal. The trial in eco/trial is not released; it is signed off as a configuration of its own.
+METAL_ECO ?= eco/trial
+METAL_BUILD ?= build/$(TOP)_trial
+METAL_STAMPS := $(METAL_BUILD)/stamps
+METAL_RTL := $(addprefix $(METAL_BUILD)/,$(RTL))
+METAL_SYNTH := $(METAL_BUILD)/synth/$(TOP).v
+METAL_DEF := $(METAL_BUILD)/3_metal_eco.def
+METAL_GDS := $(METAL_BUILD)/$(TOP).gds
+METAL_CHECK := $(METAL_BUILD)/reports/check_metal_eco.rpt
+METAL_SIGNOFF_CONFIG := signoff/$(TOP)_trial.toml
+METAL_CHECKS := lock,frozen,equiv,structure,placement,routing,antenna,drc,lvs,slack,clocks,electrical,parasitics
+METAL_ENV = env BUILD=$(METAL_BUILD) START=$(FROZEN_ODB) PATCH=$(METAL_ECO)/patch.txt SDC=constraints/func.sdc \
+	SHIFT_SDC=constraints/shift.sdc THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(METAL_STAMPS)/rtl: FORCE
+	$(call stamp,$(RTL) $(METAL_ECO)/rtl.patch,)
+
+$(METAL_RTL) &: $(METAL_STAMPS)/rtl
+	rm -rf $(METAL_BUILD)/rtl
+	mkdir -p $(METAL_BUILD)/rtl
+	cp $(RTL) $(METAL_BUILD)/rtl/
+	patch -s -d $(METAL_BUILD) -p1 < $(METAL_ECO)/rtl.patch
+
+$(METAL_STAMPS)/synth: FORCE $(METAL_RTL)
+	$(call stamp,$(METAL_RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) $(SYNTHESIS_VERSION))
+
+$(METAL_SYNTH): $(METAL_STAMPS)/synth
+	rm -rf $(METAL_BUILD)/synth
+	mkdir -p $(METAL_BUILD)/synth
+	env SYNTH_DIR=$(METAL_BUILD)/synth LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(METAL_RTL) \
+		> $(METAL_BUILD)/synth/synth.log 2>&1
+
+$(METAL_STAMPS)/3_metal_eco: FORCE $(FROZEN_ODB)
+	$(call stamp,$(FROZEN_ODB) $(METAL_ECO)/patch.txt eco/3_metal_eco.tcl $(FLOW_SHARED) $(SDC) $(SDC_HELPER),\
+		$(METAL_ENV) $(LAYOUT) $(LAYOUT_VERSION))
+
+$(METAL_BUILD)/3_metal_eco.odb $(METAL_DEF) $(METAL_BUILD)/3_metal_eco.v &: $(METAL_STAMPS)/3_metal_eco
+	mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports
+	$(METAL_ENV) $(LAYOUT) -log $(METAL_BUILD)/logs/3_metal_eco.log eco/3_metal_eco.tcl
+
+$(METAL_STAMPS)/gds: FORCE $(METAL_DEF)
+	$(call stamp,$(METAL_DEF) eco/2_gds.tcl flow/gds_merge.py flow/settings.tcl,$(METAL_ENV) $(LAYOUT) $(LAYOUT_VERSION))
+
+$(METAL_GDS): $(METAL_STAMPS)/gds
+	$(METAL_ENV) DEF=$(METAL_DEF) $(LAYOUT) -log $(METAL_BUILD)/logs/gds.log eco/2_gds.tcl
+
+$(METAL_STAMPS)/check: FORCE $(METAL_DEF) $(FINAL_DEF)
+	$(call stamp,$(METAL_DEF) $(FINAL_DEF) $(METAL_ECO)/connections.txt scripts/check_metal_eco.py,)
+
+$(METAL_CHECK): $(METAL_STAMPS)/check
+	python3 scripts/check_metal_eco.py --expect-connections $(METAL_ECO)/connections.txt $(FINAL_DEF) $(METAL_DEF) | tee $@
+
+.PHONY: metal-eco signoff-trial
+metal-eco: $(METAL_GDS) $(METAL_SYNTH) $(METAL_CHECK)
+
+# The trial's bench would read the released ID, so the checks of function are left out, and power and drop with
+# them, which the bench's workload drives.
+# The metal-only comparison is seen to fail on broken copies of the release's final DEF.
+.PHONY: metal-check-selftest
+metal-check-selftest: $(FINAL_DEF)
+	sh scripts/check_metal_eco_selftest.sh $(FINAL_DEF) $(METAL_BUILD)/check_selftest
+
+signoff-trial: metal-eco metal-check-selftest
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(METAL_CHECKS) -j $(SIGNOFF_JOBS) --out $(METAL_BUILD)/signoff
+
+# The spare check is seen to fail on broken copies of the final layout, once for the frozen design.
+.PHONY: spares-selftest
+spares-selftest: $(FINAL_DEF) $(FINAL_NETLIST)
+	sh scripts/check_spares_selftest.sh $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/spares_selftest
+
+$(eval $(call own_checks,,$(BUILD),$(FINAL_STAGE),$(FINAL_DEF),$(PLATFORM_DIR),$(SYNTH_NETLIST),build/signoff/$(TOP),\
+	spares-selftest))
 $(eval $(call own_checks,-eco,$(ECO_BUILD),1_kit_eco,$(ECO_DEF),$(KIT_ECO),$(ECO_BUILD)/synth.v,build/signoff/$(TOP)_eco,\
 	check-eco))
 
