@@ -235,3 +235,123 @@ seeds, with enables that change in the high phase, and fails on five broken
 copies: a gate always open, one that ignores the test enable, one enabled
 by writes alone, a macro whose ``ce_in`` is held high, and a plain AND
 gate.
+
+Release 1.2: ECO provisions
+---------------------------
+
+The ECO provisions of release 1.2 (specification, ECO provisions) were
+reviewed before the release's layout, by a reviewer who had no part in them
+and worked from the requirements, the specification with the new section,
+the revision RTL, the spare stage and the results of a first trial layout.
+The reviewer read the netlists and DEFs of that trial, ran a proof that the
+ID read path of the synthesized netlist takes each revision bit from its own
+cell, and ran no flow step.  Each finding has the fix and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The spare flops' clock pins were left open, not tied low as the
+       specification says, because the stage tied only signal pins and the
+       kit marks CLK as a clock pin.  A floating clock input draws current
+       and can toggle the flop.
+     - high
+     - The stage ties clock pins too.
+     - The spare check (every spare input on its group's tie net, in the
+       DEF and the netlist); the sign-off's structure check, which found
+       the 180 open pins on the trial layout.
+   * - H2
+     - The floorplan check counted the spare flops as scan flops and failed
+       on the chains' length.
+     - medium
+     - The check leaves out the spare flops, whose scan pins are tied low.
+     - ``make floorplan-check`` in CI.
+   * - H3
+     - Six groups stood 0.05 to 0.1 um short of column B's pin-edge strip,
+       and legalization, with the strip's blockage gone, moved cells of
+       them up to 1.46 um into it.
+     - medium
+     - Groups keep 1 um more from the pin-edge strips and channel mouths.
+     - The layout picture and the spare check's group spread (run record
+       15).
+   * - H4
+     - The size paragraph sized the spares against the floorplan's 57%,
+       but the netlist of release 1.2 already fills 56.2%, and the spares
+       come on top.
+     - low
+     - The paragraph gives the utilization with and without the spares
+       and sizes them by the channels' density.
+     - Run record 15 (utilization with and without the spares).
+   * - H5
+     - A group was said to build three register bits with enable and
+       reset, which needs three AO22x1 and six INVx1; a group has two and
+       four.
+     - low
+     - The paragraph says two such bits and a third with a reset alone.
+     - The mix in the flow's settings, checked by the spare check.
+   * - H6
+     - The claim that the mean clock arrival stays within 10 ps of release
+       1.1's was unmeasured, and the first trial tree came out 24 ps later
+       on ``clk_core`` and 50 ps later on ``clk_reg`` at SS.
+     - high
+     - The clock-tree stage brings each clock's mean latency to release
+       1.1's with delay buffers at its root.
+     - The sign-off's clock arrivals at SS, TT and FF against release
+       1.1's (run record 15, integration notes).
+   * - H7
+     - The section did not say how a spare flop's clock reaches the tree in
+       a fix, what a fix behind a clock gate or on ``clk_reg`` does, or
+       whether a spare in use joins a chain.
+     - medium
+     - The section says so: the leaf of the new register's clock or gate,
+       no clock gate among the spares, and no chain.
+     - The trial ECO, whose new register joins a leaf of ``clk_core``.
+   * - H8
+     - Nothing said how equivalence pairs a spare flop with the new RTL's
+       register, and the bench, the model and two test cases expect the ID
+       0x52534301, so a revision change must change them too.
+     - medium
+     - The section says both.
+     - The trial ECO's equivalence against the trial RTL's netlist (run
+       record 15).
+   * - H9
+     - The RTL change of release 1.2 named no reason or run record, and the
+       requirements' rule that every cell serves the function reads against
+       1,560 spare cells and 8 unused revision cells.
+     - medium
+     - The RTL freeze section names the reason and run record 15.  The
+       spares and the unused cells serve the function's later fixes, which
+       the release plan asks of a block before tape-out; they are kept.
+     - Run record 15.
+   * - H10
+     - Antennas and the reach of the rerouting were not covered: the kit's
+       technology LEF has no antenna rules, a fix can add no diode, and the
+       stage's global route can move wires of untouched nets.
+     - low
+     - The section says so, and the own comparison of the ECO lists every
+       net whose wires changed, with the layers.
+     - ``scripts/check_metal_eco.py`` on the trial (run record 15).
+   * - H11
+     - Wording: the row width read as a row height, a reason for leaving
+       the flops free did not apply, and the revision module opened with a
+       summary comment.
+     - low
+     - Reworded, and the comment moved to the cells it explains.
+     - Reading.
+
+The reviewer found no fault in the other hazards named for the review: no
+tie cell serves two revision bits, and each driving cell reaches only its
+own bit's read path; synthesis keeps all sixteen cells and does not fold the
+revision into the read multiplexer (the proof above); no group stands in a
+channel mouth, a band or a macro's halo; no fill, decap or tap stands where
+a fix would need to move it, since groups are legalized before routing and
+fill takes only the gaps; and the drop at the groups is at most 1.36% on
+VDD and 1.26% on VSS in the flow's estimate, against 1.91% and 1.74% at the
+block's worst point, with M5 straps within 1.03 um of every group.
