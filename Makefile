@@ -25,7 +25,7 @@ PLACED_NETLIST := $(BUILD)/placed.v
 FINAL_DEF := $(BUILD)/final.def
 GDS := $(BUILD)/$(TOP).gds
 
-.PHONY: synth synth-units floorplan place cts route final gds views picture picture-eco equivalence equivalence-synth bench sram-gate sram-capture early floorplan-check \
+.PHONY: synth synth-units floorplan place cts route final gds views picture picture-spares picture-eco equivalence equivalence-synth bench sram-gate sram-capture early floorplan-check \
 	ci signoff kit-release eco signoff-eco check-eco compare-release model-check chain clean FORCE
 
 # content stamps
@@ -122,6 +122,11 @@ gds: $(if $(GDS_SCRIPT),$(GDS),missing-gds)
 # The picture of the routed layout in doc/ is drawn from the final DEF.
 picture: $(FINAL_DEF)
 	env DEF=$(FINAL_DEF) PNG=doc/layout.png $(PICTURE) flow/picture.tcl
+
+# The spare groups, highlighted over the final layout.
+picture-spares: $(FINAL_DEF)
+	env DEF=$(FINAL_DEF) PNG=$(BUILD)/layout_plain.png HIGHLIGHT="spare_*" HIGHLIGHT_PNG=doc/layout_spares.png \
+		$(PICTURE) flow/picture.tcl
 
 picture-eco: $(ECO_DEF)
 	env DEF=$(ECO_DEF) PNG=doc/layout_eco.png PLATFORM_DIR=$(KIT_ECO) $(PICTURE) flow/picture.tcl

@@ -28,6 +28,14 @@ foreach layer {M5 M6 M7 M8 M9} {
     gui::set_display_controls "Layers/$layer" visible true
 }
 
+# named cells highlighted over the cells alone
+if {[info exists ::env(HIGHLIGHT)]} {
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+    save_image -area $area -width $width $::env(HIGHLIGHT_PNG)
+    gui::clear_highlights 0
+}
+
 # heat maps, each alone over the cells
 if {[info exists ::env(MAPS)]} {
     gui::set_display_controls "Nets/*" visible false
