@@ -230,7 +230,8 @@ dict for {name inst} $macros {
 verdict [expr {$intruders == 0 && $rows_in == 0}] macro-halo "$rows_in rows and [expr {$legal ? "$intruders cells" : "no cells (global placement)"}] within $floorplan(macro_halo) um of a macro"
 set strip_density [expr {100.0 * $strip_used / $strip_area}]
 verdict [expr {$strip_density <= $floorplan(pin_edge_density) + 100.0 * $floorplan(channel_density_tolerance)}] pin-edge-room \
-    [format "%.1f%% used along the pin edges, at most %s%%" $strip_density $floorplan(pin_edge_density)]
+    [format "%.1f%% used along the pin edges, at most %s%% and %.0f points over" $strip_density \
+        $floorplan(pin_edge_density) [expr {100.0 * $floorplan(channel_density_tolerance)}]]
 
 # pins
 # Every port of the interface document stands on its edge, on a layer of that edge.
