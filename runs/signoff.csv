@@ -3,35 +3,35 @@ dibba_rsc,bench_re_cycles,32.201
 dibba_rsc,bench_symbol_us,279.526
 dibba_rsc,bench_turnaround_cycles_0,309134
 dibba_rsc,bench_turnaround_us_0,279.526
-dibba_rsc,cell_area_um2,11834.3
+dibba_rsc,cell_area_um2,12111.3
 dibba_rsc,core_area_um2,49650.7
 dibba_rsc,die_area_um2,50595.9
 dibba_rsc,excepted_endpoints,194
 dibba_rsc,exceptions,10
-dibba_rsc,hold_slack_ns,0.003806
+dibba_rsc,hold_slack_ns,0.00173
 dibba_rsc,max_delays_ns,0.904224
 dibba_rsc,period_ns,0.904224
-dibba_rsc,power_mw,83.5651
-dibba_rsc,setup_slack_ns,0.010859
-dibba_rsc,synth_cells,62434
+dibba_rsc,power_mw,82.8789
+dibba_rsc,setup_slack_ns,0.023944
+dibba_rsc,synth_cells,63458
 dibba_rsc,timed_endpoints,70450
 dibba_rsc,turnaround_us,344.99
-dibba_rsc,wire_length_um,829107
+dibba_rsc,wire_length_um,835720
 dibba_rsc_eco,bench_re_cycles,32.201
 dibba_rsc_eco,bench_symbol_us,279.526
 dibba_rsc_eco,bench_turnaround_cycles_0,309134
 dibba_rsc_eco,bench_turnaround_us_0,279.526
-dibba_rsc_eco,cell_area_um2,12025
+dibba_rsc_eco,cell_area_um2,12305.1
 dibba_rsc_eco,core_area_um2,49650.7
 dibba_rsc_eco,die_area_um2,50595.9
 dibba_rsc_eco,excepted_endpoints,194
 dibba_rsc_eco,exceptions,10
-dibba_rsc_eco,hold_slack_ns,0.006675
+dibba_rsc_eco,hold_slack_ns,0.004382
 dibba_rsc_eco,max_delays_ns,0.904224
 dibba_rsc_eco,period_ns,0.904224
-dibba_rsc_eco,power_mw,84.3565
-dibba_rsc_eco,setup_slack_ns,0.011592
-dibba_rsc_eco,synth_cells,62434
+dibba_rsc_eco,power_mw,83.7287
+dibba_rsc_eco,setup_slack_ns,0.018618
+dibba_rsc_eco,synth_cells,63458
 dibba_rsc_eco,timed_endpoints,70450
 dibba_rsc_eco,turnaround_us,344.99
-dibba_rsc_eco,wire_length_um,837581
+dibba_rsc_eco,wire_length_um,845952
