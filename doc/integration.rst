@@ -141,18 +141,22 @@ purpose.  All figures are in ps.
 ========  ======  ============  ===============  ============  ===============
 clock     corner  frozen mean   frozen model     ECO mean      ECO model
 ========  ======  ============  ===============  ============  ===============
-clk_core  SS      428.4         296.2 to 464.5   442.1         304.8 to 481.7
-clk_core  TT      309.7         213.7 to 333.9   319.3         219.8 to 345.7
-clk_core  FF      241.8         166.0 to 265.5   249.1         171.0 to 273.9
-clk_reg   SS      448.5         406.1 to 469.1   452.1         408.5 to 473.1
-clk_reg   TT      313.1         283.2 to 329.4   315.5         284.8 to 332.1
-clk_reg   FF      236.0         212.4 to 249.4   237.7         213.5 to 251.3
+clk_core  SS      427.7         297.4 to 476.0   438.9         302.8 to 487.1
+clk_core  TT      310.5         221.3 to 344.9   318.4         225.1 to 352.3
+clk_core  FF      243.7         173.6 to 275.4   249.6         177.5 to 281.5
+clk_reg   SS      443.8         405.7 to 465.3   445.3         407.1 to 466.9
+clk_reg   TT      308.6         283.0 to 324.1   309.6         283.9 to 325.1
+clk_reg   FF      231.3         212.7 to 243.7   232.0         213.3 to 244.4
 ========  ======  ============  ===============  ============  ===============
 
-These figures are release 1.1's (run record 14).  At SS its mean arrival is
-11.1 ps later than release 1.0's on ``clk_core`` (417.3 ps) and 20.4 ps
-later on ``clk_reg`` (428.1 ps), so a chip top balanced to release 1.0 must
-take these figures.
+These figures are release 1.2's (run record 15, whole sign-off with
+``--record``).  The clock-tree stage holds each clock's mean latency at
+release 1.1's, and the means lie within 7 ps of release 1.1's at every
+corner, frozen and ECO: at SS 428.4 and 448.5 ps frozen, 442.1 and 452.1 ps
+ECO, for ``clk_core`` and ``clk_reg``.  A chip top balanced to release 1.1
+therefore needs no change.  Release 1.1's clock arrivals were 11.1 ps
+(``clk_core``) and 20.4 ps (``clk_reg``) later at SS than release 1.0's
+(417.3 and 428.1 ps).
 
 The delays that the block allows outside its ports are those of the
 requirements, section Targets.  Each input is timed from a BUFx2_ASAP7_75t_R
@@ -256,21 +260,22 @@ Static drop
 The IR analysis ran at the typical corner (0.7 V) with the power of the
 sign-off's workload.  The limit is 2.5% of the supply on each rail, given by
 the requirements (section Targets) for the block and the levels above it
-together, because their drops add.  The block's own drop leaves 1.58 points
-of the limit on VDD and 1.69 on VSS (ECO), so the levels above must add no more
+together, because their drops add.  The block's own drop leaves 1.59 points
+of the limit on VDD and 1.74 on VSS (ECO), so the levels above must add no more
 than that on the block's rails, or the chip must share the limit out between
 the levels in another way.
 
 =========  ==========  ====================================  ==============================================
 layout     power, mW   VDD drop                              VSS drop
 =========  ==========  ====================================  ==============================================
-frozen     83.57       0.92% (6.43 mV) in ``u_bank1_ram3``   0.80% (5.62 mV) at ``clkbuf_leaf_0__018854_``
-ECO        84.36       0.92% (6.46 mV) in ``u_bank1_ram3``   0.81% (5.68 mV) at ``clkbuf_leaf_0__018854_``
+frozen     82.88       0.91% (6.34 mV) in ``u_bank1_ram3``   0.76% (5.29 mV) in ``u_bank0_ram2``
+ECO        83.73       0.91% (6.36 mV) in ``u_bank1_ram3``   0.76% (5.32 mV) in ``u_bank0_ram2``
 =========  ==========  ====================================  ==============================================
 
-These are the figures of release 1.1 (run record 13).  Release 1.0, whose
-SRAMs were clocked on every edge, dropped 1.37% on VDD and 1.19% on VSS at
-116.08 and 116.75 mW.
+These are the figures of release 1.2 (run record 15).  Release 1.1 dropped
+0.92% on VDD and 0.80% on VSS at 83.57 mW, and release 1.0, whose SRAMs were
+clocked on every edge, 1.37% and 1.19% at 116.08 mW.  The spare groups draw
+leakage only, 0.2 uW in all.
 
 The figures are estimates, because the SRAMs' power rests on their
 typical-only view and on the figure of the requirements, as the next section
@@ -364,8 +369,8 @@ not.  Gated, it gives the leakage and the charge of the edges that the
 accesses need.  The view is characterized at the typical corner only and
 does not depend on reads or writes, so it cannot replace the figure of the
 requirements, and the sign-off counts both.  The block's power is the figure
-``power_mw`` of each layout's whole sign-off run of release 1.1 (run record
-13).  Every figure in this table is an estimate.
+``power_mw`` of each layout's whole sign-off run of release 1.2 (run record
+15).  Every figure in this table is an estimate.
 
 The access rate is the share of the workload's cycles with ``ce_in`` high,
 from the activity that the power analysis used; the rates are those of the
@@ -376,28 +381,107 @@ instance            access rate  Liberty,    added, mW   used in IR,  share of  
                     in the       mW                      mW           frozen power  ECO power
                     workload
 ==================  ===========  ==========  ==========  ===========  ============  ============
-``u_bank0_ram0``    1.28%        0.168       4.0         4.168        4.99%         4.94%
-``u_bank0_ram1``    1.28%        0.168       4.0         4.168        4.99%         4.94%
-``u_bank0_ram2``    1.28%        0.168       4.0         4.168        4.99%         4.94%
-``u_bank0_ram3``    1.28%        0.168       4.0         4.168        4.99%         4.94%
-``u_bank0_ram4``    0.88%        0.156       4.0         4.156        4.97%         4.93%
-``u_bank1_ram0``    1.28%        0.167       4.0         4.167        4.99%         4.94%
-``u_bank1_ram1``    1.28%        0.168       4.0         4.168        4.99%         4.94%
-``u_bank1_ram2``    1.28%        0.167       4.0         4.167        4.99%         4.94%
-``u_bank1_ram3``    1.28%        0.167       4.0         4.167        4.99%         4.94%
-``u_bank1_ram4``    0.88%        0.155       4.0         4.155        4.97%         4.93%
-``u_profile_ram``   0.02%        0.130       4.0         4.130        4.94%         4.90%
-all eleven                       1.78        44.0        45.78        54.79%        54.27%
+``u_bank0_ram0``    1.28%        0.168       4.0         4.168        5.03%         4.98%
+``u_bank0_ram1``    1.28%        0.168       4.0         4.168        5.03%         4.98%
+``u_bank0_ram2``    1.28%        0.168       4.0         4.168        5.03%         4.98%
+``u_bank0_ram3``    1.28%        0.168       4.0         4.168        5.03%         4.98%
+``u_bank0_ram4``    0.88%        0.156       4.0         4.156        5.01%         4.96%
+``u_bank1_ram0``    1.28%        0.167       4.0         4.167        5.03%         4.98%
+``u_bank1_ram1``    1.28%        0.168       4.0         4.168        5.03%         4.98%
+``u_bank1_ram2``    1.28%        0.167       4.0         4.167        5.03%         4.98%
+``u_bank1_ram3``    1.28%        0.167       4.0         4.167        5.03%         4.98%
+``u_bank1_ram4``    0.88%        0.155       4.0         4.155        5.01%         4.96%
+``u_profile_ram``   0.02%        0.130       4.0         4.130        4.98%         4.93%
+all eleven                       1.78        44.0        45.78        55.24%        54.68%
 ==================  ===========  ==========  ==========  ===========  ============  ============
 
-The frozen layout's power is 83.57 mW and the ECO's 84.35 mW, against
-116.08 and 116.75 mW in release 1.0 and the goal of 90.0 mW.  The view's
+The frozen layout's power is 82.88 mW and the ECO's 83.73 mW, against
+83.57 and 84.36 mW in release 1.1, 116.08 and 116.75 mW in release 1.0, and
+the goal of 90.0 mW.  The view's
 part of the eleven macros fell from 34.18 to 1.78 mW, of which 1.42 mW is
 leakage.  The eleven gates take 0.009 mW and their BUFx4 buffers 0.058 mW,
 where release 1.0's eleven BUFx8 branch buffers took 0.194 mW.  In a
 resistive grid fed from fixed points each node's drop grows with every load
 current, so the drop at the requirements' 4 mW a macro alone is no larger
 than the drop given above.
+
+ECO provisions
+--------------
+
+From release 1.2 the block takes a fix that changes the metal layers alone
+(specification, ECO provisions).  The spare groups, the revision cells and
+the stage that makes such a fix are in every later layout of the block.
+
+Spare groups
+~~~~~~~~~~~~
+
+Sixty groups stand over the logic: 11 in the west port strip, 18 in channel
+1, 9 in the middle region in column B's empty slot, and 22 in channel 2 and
+along the north edge.  Each holds the 25 spare cells below and one
+TIELOx1_ASAP7_75t_R, ``spare_NN_tie``, whose net ``spare_NN_tie_net`` ties
+every spare input of the group, the flops' CLK, D, SE and SI included.  The
+spares' outputs are open.  The instances are named ``spare_NN_KIND_K``.
+
+=====================  =====  =========  ========================================
+cell                   kind   per group  typical use in a fix
+=====================  =====  =========  ========================================
+SDFHx1_ASAP7_75t_R     sdfh   3          a new register bit
+INVx1_ASAP7_75t_R      inv    4          an inverted condition, Q from QN
+NAND2x1_ASAP7_75t_R    nand2  3          an added condition, a synchronous reset
+NOR2x1_ASAP7_75t_R     nor2   3          an added condition, a synchronous reset
+AND2x2_ASAP7_75t_R     and2   2          a gate on read data
+OR2x2_ASAP7_75t_R      or2    2          an added term
+AO21x1_ASAP7_75t_R     ao21   2          an added term with its condition
+AO22x1_ASAP7_75t_R     ao22   2          a mux select, a register enable
+XOR2x2_ASAP7_75t_R     xor2   1          an inverted or compared bit
+BUFx2_ASAP7_75t_R      buf    2          a hold delay, a repeater
+TIEHIx1_ASAP7_75t_R    tiehi  1          a constant 1
+=====================  =====  =========  ========================================
+
+The spares take 178.5 um2, 1.50% of the other standard cells' area, and every
+standard cell stands within 17.8 um of a group's center (the spare check on
+the final layout).  The groups, the tie cells and the tie nets are held
+against repair, and the spare flops are on no scan chain and no clock net.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Bits 7:0 of the ID register come from the pairs
+``u_sequencer.u_revision.rev_bit[i].u_high`` (TIEHIx1_ASAP7_75t_R) and
+``.u_low`` (TIELOx1_ASAP7_75t_R), i = 0 to 7, which stand side by side.  In
+release 1.2 bit 0 is wired to its ``u_high`` and bits 1 to 7 to their
+``u_low``, which gives 0x01.  A revision change moves a bit's load pins to the
+other cell's output, on metal alone.
+
+Requesting a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request gives the change as RTL against the release.  The block team then
+writes two files in a folder of ``eco/``: ``rtl.patch``, the change as a patch
+of the RTL, and ``patch.txt``, the connections that make it on the routed
+database of the release.  ``patch.txt`` holds one command a line:
+
+===================================  ==================================================
+line                                 effect
+===================================  ==================================================
+``revision VALUE``                   wires each revision bit to the cell of its value
+``net NAME``                         a new net
+``connect INSTANCE PIN NET``         moves the pin onto the net; ``@INSTANCE/PIN``
+                                     names the net on that pin
+``disconnect INSTANCE PIN``          leaves the pin open
+===================================  ==================================================
+
+``make metal-eco METAL_ECO=eco/FOLDER`` patches the RTL, synthesizes it,
+applies the connections to the release's final database, reroutes the nets
+whose pins changed on the signal layers, writes the DEF, the netlist and the
+GDS, and compares the layout with the release's:
+every cell, filler, tap and decap, the pins, the outline and the grid must be
+unchanged, and the report lists the nets rerouted and the shapes removed and
+added on each layer.  ``make signoff-trial`` signs the result off as its own
+configuration, with ``[frozen]`` keeping the base layers, pins, pin order and
+outline, equivalence against the patched RTL's netlist, and the layout,
+routing, DRC, LVS and timing checks.  The abstract and the pin order do not
+change, and only the masks from V1 to M7 can differ.
 
 Not checked
 -----------

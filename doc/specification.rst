@@ -505,7 +505,8 @@ From release 1.1 the die width (190.105 um) and the place of column B
 that a later netlist keeps this outline, these macro places, the pins and the
 grid.  The floorplan stage then only checks that the netlist still fits, at
 a utilization of at most 57%.  The netlist of release 1.1 fills 10,551 um2,
-55.74% of the same core.
+55.74% of the same core, and that of release 1.2 10,642 um2, 56.22%, with
+the spare groups' 178.5 um2 on top (section ECO provisions).
 
 The macros stand unrotated (R0 or MY) in four columns of three tiers, 252 um
 high, with the pins of A and B facing channel 1 and those of C and D facing

@@ -166,7 +166,7 @@ port skew at SS                     26.5             28.6             28.9      
 clock-pin slew at TT                42.6             43.6             43.5             47.3
 cells synthesized                   62,746           62,434           62,746           62,434
 cells placed                        74,252           74,944           76,572           77,018
-SLVT share (own check)              6.5%             5.7%             6.1%             @SLVT_E@
+SLVT share (own check)              6.5%             5.7%             6.1%             5.4%
 starting utilization (own check)    55.90%           55.74%           55.90%           55.74%
 drop VDD                            1.37%            0.92%            1.37%            0.92%
 drop VSS                            1.19%            0.80%            1.19%            0.81%

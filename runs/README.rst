@@ -27,6 +27,12 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 13   1.1: outline held           final            +10.9      0            +3.8        4         0          11,834.3
 14   release 1.1, frozen design  final            +10.9      0            +3.8        4         0          11,834.3
 14   release 1.1, ECO            final            +11.6      0            +6.7        --        0          12,025.0
+15   1.2: first spares           final            +31.3      0            +7.0        8         0          12,246.4
+15   1.2: fine delay first       final            +14.6      0            +6.2        5         0          12,130.5
+15   1.2: coarse delay first     final            +3.2       0            +6.3        9         0          12,104.6
+15   1.2, frozen design          final            +23.9      0            +1.7        9         0          12,111.3
+15   1.2, ECO                    final            +18.6      0            +4.4        --        0          12,305.1
+15   1.2, trial metal-only ECO   final            +23.9      0            +0.9        --        0          12,111.3
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
@@ -48,7 +54,13 @@ signoff`` from a clean checkout.  Records 12 to 14 belong to release 1.1:
 record 12 is where release 1.0's power goes, the reason for the SRAM clock
 gates, record 13 the layout runs, the SRAM clocks at each corner, the whole
 sign-off of both configurations against release 1.0 and the further DRC
-draws, and record 14 the release run of 1.1 from a clean checkout.
+draws, and record 14 the release run of 1.1 from a clean checkout.  Records
+15 and 16 belong to release 1.2: record 15 the ECO provisions, the layout
+runs, the trial metal-only ECO and the whole sign-off of both
+configurations against release 1.1, and record 16 the release run of 1.2
+from a clean checkout and the DRC draws.  The first three rows of record 15
+give the flow's final report; its last three give the sign-off's figures, the
+trial's with the hold of SS, where its worst lies.
 ``signoff.csv`` holds the main figures of
 the whole runs of both configurations, which the sign-off's record check
 compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts

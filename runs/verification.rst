@@ -118,3 +118,42 @@ bench                  what it checks                                        bro
 The copy with the late profile read passes the locked bench, because the
 gated macro keeps its read data, and fails the capture bench; the copy with
 late column selection fails both.
+
+Release 1.2
+-----------
+
+The whole sign-off of release 1.2's frozen layout (run record 15) ran the
+locked bench on the RTL with the revision cells: all twelve runs passed,
+with 32.201 cycles a RE-antenna and 279.526 us a symbol, lines stayed at
+100% (1,106 of 1,106) and branches at 99.8% (540 of 541), and the
+gate-level runs passed on the synthesized and final netlists.  The mutant
+check caught 26 of 30 mutants and 20 of 20 in control logic, the same as
+release 1.1, and the survivor at ``ce_in`` of ``u_bank0_ram0`` is release
+1.1's.  The bench reads the ID 0x52534301, which the revision cells now give.
+
+The ECO provisions have three own checks, each seen to fail on broken
+inputs.
+
+=================================  ==================================================  ==================================
+check                              what it checks                                      broken inputs that fail
+=================================  ==================================================  ==================================
+``make spares-check``              count, mix and area of the spare groups, reach of   group deleted, output on a net,
+                                   every cell, compact groups, inputs tied and         input off its tie, tie shared by
+                                   outputs open in DEF and netlist, the revision       groups, pair apart, both cells of
+                                   pairs and each driver in its own bit's read cone    a bit driving, tie shared by bits,
+                                                                                       member moved, area over 3%, mix
+                                                                                       changed, wrong revision, missing
+                                                                                       file (``make spares-selftest``)
+``scripts/check_metal_eco.py``     a metal-only ECO's cells, fill, taps, decap, pins,  cell moved or resized, filler
+                                   outline and grid against its start, the nets and    removed, decap added, pin moved,
+                                   layers rerouted, and the connections asked for      stripe moved, tap removed,
+                                                                                       connection missing, truncated or
+                                                                                       missing DEF
+                                                                                       (``make metal-check-selftest``)
+``make floorplan-check``           the chains hold every scan flop but the spares      the first layout with the spares,
+                                                                                       before the check left them out
+=================================  ==================================================  ==================================
+
+The trial ECO's netlist was proved equal to the netlist synthesized from the
+trial RTL, which sets the revision to 0x02; the locked bench was not run on
+it, since it expects 0x01.
