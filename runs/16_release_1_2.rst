@@ -62,3 +62,79 @@ left and the ECO on the right::
 CI (``.ci/run``, which runs ``make ci``) passed from a clean clone of
 commit f500617 with an empty home folder in 1,104 s, beside the release
 run.
+
+DRC draws
+---------
+
+The sign-off's DRC runs the kit's deck on 108 of the die's 540 windows of
+10 um in each run, drawn by its seed.  Besides the whole runs' own draw
+(seed 0 below, the same in runs 15 and 16), each layout of release 1.2 had
+twelve more runs of ``signoff run CONFIGURATION --only drc --seed N -j 2``,
+N = 1 to 12, each in a folder of its own, 27 to 35 minutes each with four
+side by side.  Every run passed with no violation.  ``scripts/drc_windows.py``
+counted the different windows over the runs, and mapped each drawn window
+to the 10 um grid by the median center of its small shapes::
+
+    $PYTHON_EXE scripts/drc_windows.py RUN_SEED0 RUN_SEED1 ... RUN_SEED12
+
+=====  =========================  =========================
+seed   frozen: new, in all        ECO: new, in all
+=====  =========================  =========================
+0      108, 108                   108, 108
+1      51, 159                    52, 160
+2      27, 186                    27, 187
+3      22, 208                    21, 208
+4      16, 224                    15, 223
+5      14, 238                    15, 238
+6      10, 248                    10, 248
+7      10, 258                    10, 258
+8      6, 264                     6, 264
+9      8, 272                     8, 272
+10     12, 284                    12, 284
+11     7, 291                     7, 291
+12     13, 304                    13, 304
+=====  =========================  =========================
+
+The count had not stopped growing after thirteen draws: the last five seeds
+still found 6 to 13 new windows each on both layouts, so the rule of three
+seeds in a row without a new window was not met.  The draws stopped there,
+with the release's time spent.  Each layout had 304 different
+windows checked of 540, and 236 were never drawn.  The windows drawn stand
+on 270 places of the 10 um grid of the frozen layout, mapped below with north
+up and x from 0 (``#`` drawn, ``.`` never drawn).  The draws favour the
+channels and the middle region, where the cells are; most windows never
+drawn lie over the macros, whose insides the deck does not see, and at the
+die's edges::
+
+     260  .#..#..#....##.#...
+     250  ..#.##..#...####...
+     240  ....##......#####..
+     230  #...##.#....####.#.
+     220  .#..##.#....####...
+     210  .#.###.##...####...
+     200  #...##......#####..
+     190  #.#####...#.#####.#
+     180  #..###.####.####...
+     170  #...#####.#.####...
+     160  ..#######...#####..
+     150  ..#.#######.#####..
+     140  ...######.#.######.
+     130  .#########..####...
+     120  ..#######.#.#####..
+     110  .#.######...#####.#
+     100  #...#####.#.####...
+      90  #..######.#.####...
+      80  ...###......####...
+      70  ...####..#..#####.#
+      60  ...###......####.##
+      50  ....##.#..#.#######
+      40  #...##.#.#..####..#
+      30  #..###......####...
+      20  ##.###......####...
+      10  ....##......####...
+       0  ....###.....####...
+
+The ECO's map differs in two places, also 270 in all: it lacks the place at
+x 150, y 260 and has one at x 60, y 80 that the frozen layout lacks.  The output of both analyses
+is in the build folder of the draws, which is not committed.
+
