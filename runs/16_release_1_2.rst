@@ -135,6 +135,7 @@ die's edges::
        0  ....###.....####...
 
 The ECO's map differs in two places, also 270 in all: it lacks the place at
-x 150, y 260 and has one at x 60, y 80 that the frozen layout lacks.  The output of both analyses
-is in the build folder of the draws, which is not committed.
+x 150, y 260 and has one at x 60, y 80 that the frozen layout lacks.  The
+output of both analyses is in the build folder of the draws, which is not
+committed.
 
