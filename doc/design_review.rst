@@ -355,3 +355,112 @@ a fix would need to move it, since groups are legalized before routing and
 fill takes only the gaps; and the drop at the groups is at most 1.36% on
 VDD and 1.26% on VSS in the flow's estimate, against 1.91% and 1.74% at the
 block's worst point, with M5 straps within 1.03 um of every group.
+
+Release 1.2.1: the PROFILE rule as a metal-only ECO
+---------------------------------------------------
+
+The plan of release 1.2.1 (specification, ECO provisions, Release 1.2.1,
+and the interface document, sections Register port and Collisions) was
+reviewed by a reviewer who had no part in it, working from the requirements,
+the specification, the RTL change and the routed netlist and DEF of release
+1.2 and of its kit-update ECO.  The reviewer traced every net that the patch
+names through the netlist, evaluating each cell's Liberty function
+exhaustively over the flops that feed it, and ran no flow step, simulation,
+equivalence or timing.  The first layout of the patch was run while the
+review was under way, and its equivalence failed on the fault that J1
+names; the patch was corrected before any sign-off of the release.  Each
+finding has its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Net ``_043049_`` is the symbol counter's hold select, NOT (logic
+       reset OR ``symbol_end``), not its increment enable.  The planned D,
+       OR2(NOR2(logic reset, QN), ``_043049_``), set the register at the
+       first edge after the logic reset, so PROFILE never read 0 once the
+       reset had ended.  It differs from the RTL in 128 of 512 input cases.
+     - high
+     - D = NOR2(logic reset, AND2(QN, ``_043049_``)), from spare_57_and2_0
+       and spare_57_nor2_0; spare_57_or2_0 stays a spare.  It equals the
+       RTL in all 512 cases.
+     - Sign-off equivalence on both layouts, which failed on the first
+       layout (21 registers differed, ``profile_filled`` unpaired) and
+       passes on the corrected one; the bench on both final netlists
+       (run record 17).
+   * - J2
+     - The specification's section Release 1.2.1 repeated J1's description
+       of ``_043049_`` and of the register's gates.
+     - low
+     - The section gives the corrected gates and says how the first plan
+       failed.
+     - Reading against ``eco/release_1_2_1/patch.txt``; the spare check
+       lists the connected spares.
+   * - J3
+     - The new flop is on no chain, and its QN, unknown to a pattern,
+       gates the profile address term, so the profile access start can't
+       be forced: the load of the 11 tap address registers and the set of
+       ``profile_busy`` become untestable as well, about 50 to 80 stuck-at
+       faults by the structure, not the handful first written.
+     - low
+     - The specification states the loss.  Threading the flop into the
+       chain that passes leaf 96 would need two more chain links and a
+       shift-hold check of its own, and is not done in this release.
+     - Stated in the specification; no pattern generation was run, so the
+       count stays an estimate (run record 17, open points).
+   * - J4
+     - A trial of pairing by net name gave the flop's QN net the RTL
+       register's name, though the net carries its complement.
+     - low
+     - The net is ``profile_filled_n``, and equivalence pairs the flop by
+       its function, with D the next state in both netlists.
+     - Sign-off equivalence: 16,033 registers proved, none unpaired in
+       the synthesized netlist (run record 17).
+   * - J5
+     - The RTL comment said that the profile holds no taps before the
+       first symbol, which is untrue after a core reset that is not at
+       power-up.
+     - low
+     - The comment now says that the rule keeps a host from taking the
+       macro's contents from before the reset for taps.
+     - Reading.
+   * - J6
+     - The flop's clock leaf and the timing of its paths.  No fault: leaf
+       96 has 34 sinks (median 18 over 719 leaves), the flop is 6.3 um
+       from the leaf buffer, and the first layout read +219 ps of setup and
+       +160 ps of hold through the patch at SS.
+     - none
+     - None; the figures are read again on the corrected layouts at SS,
+       TT and FF.
+     - ``make eco-cells`` and ``eco-cells-eco`` and the sign-off's slack on
+       both layouts (run record 17).
+   * - J7
+     - The four-state reset simulation sees the new flop only through a
+       PROFILE read before the first symbol, which the passthrough case
+       now holds.
+     - low
+     - That read stays in the case, and the specification says that the
+       check rests on it.
+     - The own reset check on both final netlists; the register's mutants
+       (``make profile-mutants``), whose lost reset the core-reset run
+       catches.
+
+The reviewer found no fault in the rest of the plan.  The profile address
+term and its inverse are the nets named, each with only the loads named;
+the two OR3x4 gates give the inverses of the read access and of the profile
+access start; ``net21673`` is the logic reset; exactly 21 registers change
+their next state, and they take the term only through the two gates; the
+revision bits move as planned; the kit-update layout has every named
+instance and net with the same master and function.  Every profile write of
+the first symbol ends at least one reconstruction pass before
+``symbol_end``, and the read after it takes set 0, which that symbol wrote.
+A core reset in mid-read clears the read, the register port repeats the
+request, the repeat returns 0, and the host sees no stale value.  The flop
+reads 0 after the first edge with the logic reset asserted, from an unknown
+or random start.

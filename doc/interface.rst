@@ -100,9 +100,10 @@ address that is not listed reads 0 and ignores writes.
 ===============  =========  ======  ====================================================
 address          name       access  fields
 ===============  =========  ======  ====================================================
-0x0000           ID         RO      0x52534301, bits 31:8 0x525343, bits 7:0 revision
-                                    0x01, set by metal alone (specification, ECO
-                                    provisions)
+0x0000           ID         RO      0x52534302 in release 1.2.1 and 0x52534301 in
+                                    releases 1.0 to 1.2, bits 31:8 0x525343, bits
+                                    7:0 revision, set by metal alone
+                                    (specification, ECO provisions)
 0x0001           CONTROL    RW      bit 0 group hopping enable, bit 1 sequence hopping
                                     enable, bit 8 flush (write 1, reads 0)
 0x0002           CELL       RW      bits 8:0 N_ID, bits 20:16 delta_ss
@@ -130,12 +131,19 @@ descriptor accepted in the same cycle as the flush is kept.  STATUS bits are
 set by events and cleared by writing 1.  An event in the same cycle as the
 clearing write leaves its bit set.
 
-PROFILE returns the taps written by the last symbol whose processing ended,
-from the profile set (SYMBOLS - 1) mod 2.  An entry that was not bound in that
-symbol returns the contents of an earlier symbol, and before the first
-symbol has ended the contents are undefined.  Windowing has priority on the
-profile macro, so a PROFILE read during processing waits for at most one
-windowing step.
+A PROFILE read returns 0 until the first symbol after the last core reset
+has ended.  From then on it returns the taps written by the last symbol
+whose processing ended, from the profile set (SYMBOLS - 1) mod 2, as in
+release 1.2.  An entry that was not bound in that symbol returns what an
+earlier symbol wrote for it in that set, which may date from before the
+core reset, or the profile macro's power-up contents if no symbol has
+written it since power-up.  Windowing has priority on the profile macro, so
+a PROFILE read during processing waits for at most one windowing step.  A
+PROFILE read that returns 0 does not wait.
+
+Up to release 1.2 a PROFILE read before the first symbol has ended returns
+the profile macro's contents, which a host can't tell from taps.  A host
+that serves both releases tells them apart by the revision in ID.
 
 Collisions
 ----------
@@ -156,6 +164,19 @@ CELL or CONTROL write during a symbol             applies from the next first be
 PROFILE read while windowing writes the macro     the read waits, and returns the last completed set
 last entry released and a descriptor in one       the descriptor waits one cycle (``desc_ready``
 cycle with the table full                         follows the table of the previous cycle)
+PROFILE read whose access reaches the core in     the read returns 0, because the register that
+the cycle where the first symbol after a core     records the first symbol's end is set at the
+reset ends                                        end of that cycle.  An access one cycle later
+                                                  returns the taps.  A SYMBOLS read with its
+                                                  access in that cycle already returns 1, since
+                                                  its value is taken a cycle later, so a PROFILE
+                                                  read that the host starts after reading
+                                                  SYMBOLS as 1 always returns taps
+PROFILE read waiting on windowing when a core     the reset cuts the read off.  The register port
+reset comes                                       keeps the request and repeats it when the core
+                                                  leaves reset (section Resets), and the repeated
+                                                  read returns 0, since no symbol has ended since
+                                                  the reset
 ================================================  ==================================================
 
 Resets

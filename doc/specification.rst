@@ -344,6 +344,25 @@ column still takes it only in the cycle after the read, through the
 every ceil(64 / LANES) cycles, and a pass-through subcarrier one a cycle,
 which is within the rate of one access a cycle.
 
+Register reads
+~~~~~~~~~~~~~~
+
+The register port passes each request into ``clk_core`` as one access, which
+the sequencer serves.  The sequencer decodes the address in the cycle of the
+access and takes the value from its registers in the next cycle.  A PROFILE
+address instead loads the profile word and tap into the tap address
+registers and starts a read of the profile macro, which the windowing serves
+once it is not writing the macro.
+
+From release 1.2.1 the sequencer holds one more register,
+``profile_filled``.  The logic reset clears it, and ``symbol_end`` sets it,
+in the cycle where the last reconstruction pass of a symbol ends.  While
+it is clear, a PROFILE address is decoded as an unlisted address, so the read
+returns 0 without reaching the profile macro or waiting on windowing.  The
+register is set at the same edge as the symbol count that SYMBOLS reads, so
+an access in the cycle of ``symbol_end`` reads PROFILE as 0 but SYMBOLS with
+the ended symbol counted (the interface document, section Collisions).
+
 Size
 ----
 
@@ -677,9 +696,10 @@ Revision field
 ~~~~~~~~~~~~~~
 
 The ID register reads 0x525343 in bits 31:8 and the revision in bits 7:0,
-0x01 in release 1.2.  Each revision bit comes from a pair of cells of its
-own in ``rsc_revision``, a TIEHIx1 (``rev_bit[i].u_high``) and a TIELOx1
-(``rev_bit[i].u_low``), and is wired to one of them.  The other stands beside
+0x01 in release 1.2 and 0x02 in release 1.2.1.  Each revision bit comes from
+a pair of cells of its own in ``rsc_revision``, a TIEHIx1
+(``rev_bit[i].u_high``) and a TIELOx1 (``rev_bit[i].u_low``), and is wired
+to one of them.  The other stands beside
 it with its output open.  Both are kept through synthesis (a keep attribute)
 and layout (held against repair), and no cell serves two bits.  The read
 multiplexer sees each bit only through a cell's output pin, which synthesis
@@ -710,9 +730,10 @@ unchanged, equivalence against the new RTL's netlist, and the layout,
 routing, DRC, LVS and timing checks.  A spare flop keeps its instance name,
 and equivalence pairs it with the new RTL's register by its function.  An own
 comparison lists the cells, places, nets and wires of both layouts as well.
-The testbench, the model and the test cases expect the ID 0x52534301, so a
-change of the revision changes them with it, and a trial that is not
-released is not judged by them.
+The testbench, the model and the test cases expect release 1.2.1's ID,
+0x52534302, and its PROFILE rule (the interface document, section Register
+port).  A change of the revision or of the function changes them with it,
+and a trial that is not released is not judged by them.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -721,6 +742,103 @@ The spares add no clock pin to the tree, so the tree of release 1.2 is built
 as release 1.1's.  The mean clock arrival at the registers of each clock
 stays within 10 ps of release 1.1's at SS, TT and FF, so that a chip top
 balanced to release 1.1 needs no change.
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 is the first metal-only ECO on release 1.2 (commit 49a2c18).
+It reuses every base layer of release 1.2 and makes only the metal and via
+masks again.  Its function change is the PROFILE rule of the interface
+document, section Register port, by which a PROFILE read returns 0 until the
+first symbol after the last core reset has ended.  In release 1.2 such a
+read returns whatever the profile macro holds, its power-up contents after
+power-up, and a host can't tell them from taps.  The rule does not cover an
+entry that no symbol has written since power-up, which still reads the
+macro's power-up contents once the first symbol has ended.  The revision
+becomes 0x02.  The plan below is that of the patch, and
+the layout's figures are left to its run record.
+
+The change is one register bit, ``profile_filled`` (section Register reads),
+and five gates, which the spare groups hold.  The register's clock joins a
+leaf of the existing tree, no clock gate is needed, and the revision moves
+on its cell pairs, so no cell is added, removed, resized or moved.
+
+In the netlist of release 1.2 one AND3x1 (``_079675_``, net ``_027780_``)
+computes the profile address term P, address bits 15:10 equal to 000100.
+P feeds two gates.  The OR3x4 ``_093076_`` takes the access pulse, the write
+bit and P, and gives the inverse of the read access.  The inverter
+``_079676_`` gives the inverse of P (net ``_027781_``) to the OR3x4
+``_094115_``, which gives the inverse of the profile access start.  The
+patch replaces P by P AND ``profile_filled`` at both gates, which is the
+whole change of the read path.  The tap address registers keep loading on
+the profile access start, as the RTL writes it.
+
+================  =====================================================
+spare cell        connection
+================  =====================================================
+spare_57_sdfh_0   the register, D from spare_57_nor2_0, CLK on
+                  ``clknet_leaf_96_clk_core``, QN the inverse of
+                  ``profile_filled``
+spare_57_and2_0   AND2 of QN and net ``_043049_``, the symbol counter's
+                  hold select (the logic reset clear and ``symbol_end``
+                  low), so high while the register stays clear
+spare_57_nor2_0   NOR2 of the logic reset (net ``net21673``) and
+                  spare_57_and2_0, to the register's D
+spare_57_buf_0    QN to the two gates of group 51, about 70 um away
+spare_51_nor2_0   NOR2 of ``_027781_`` and the buffered QN, P AND
+                  ``profile_filled``, to pin C of ``_093076_``
+spare_51_or2_0    OR2 of ``_027781_`` and the buffered QN, its inverse, to
+                  pin A of ``_094115_``
+================  =====================================================
+
+The register's D is therefore 0 while the logic reset is asserted, and
+otherwise ``profile_filled`` OR ``symbol_end``, as in the RTL.  The first
+plan took ``_043049_`` for the counter's increment enable and fed it to an
+OR2x2, which set the register at the first edge after the reset.  The review
+of the plan found that net to be the hold select (design review, Release
+1.2.1), and equivalence failed on that plan's first layout.  Group 57
+stands beside the sequencer's read registers, about 5 um from
+``read_pending``, and group 51 about 5 um from the two OR3x4 gates at the
+north edge, among the register port's address flops.  The register's QN
+reaches group 51 through spare_57_buf_0, about 70 um of wire.  The flop's
+own QN drove that wire in the first whole sign-off of the kit-update
+layout, and its slew at group 51 was 322 ps at SS against the limit of
+320 ps.  The revision goes from 0x01 to
+0x02 by moving the loads of revision bits 0 and 1 to the other cell of each
+pair.
+
+The stage removes and routes again, on metal and vias, only the nets whose
+pins change.  These are the new nets, the two OR3x4 inputs, the revision
+bits' nets and the tie nets that lost pins.  The detailed router may move
+wires of nets beside them, as in any metal-only ECO.  The same patch applies
+to both base layouts of release 1.2, the block's own and the kit-update
+ECO's, whose instance and net names agree at every point that the patch
+names.
+
+The new register has no RTL name in the netlist, where it is
+spare_57_sdfh_0.  Equivalence pairs it with ``profile_filled`` by its
+function, as the trial of release 1.2 did with its register (run record 15).
+Both store the register's value, with D its next state, so the pair has one
+polarity.
+
+The spare flop's SE and SI stay tied low, so the new register is on no
+chain, and the chains and their flush are unchanged.  Scan can therefore
+neither set nor read the register, and the flop and its two D gates are
+neither controlled nor observed by the scan patterns.  Its QN is unknown to a
+pattern and gates the profile address term, so the profile access start
+can't be forced either: the load of the 11 tap address registers and the
+set of ``profile_busy`` become untestable with it.  The review estimates 50
+to 80 stuck-at faults from the structure (no pattern generation was run),
+a small share of the block's, which scan leaves untested in release 1.2.1.
+
+The flop's CLK joins ``clknet_leaf_96_clk_core``, the leaf that clocks
+``read_pending`` and ``read_select``, and adds one clock pin to it, about
+0.5 fF.  The tree is not built again, and the sign-off times the leaf with
+the added pin and checks the mean latency against the bound above.  The
+flop has no reset pin.  It takes 0 through its D at the first clock edge
+with the logic reset asserted.  The four-state reset simulation sees that
+through the PROFILE read before the first symbol in its passthrough case,
+which must return 0.
 
 RTL freeze
 ----------
@@ -741,3 +859,10 @@ provisions section, which a block needs before tape-out so that a later fix
 can show in the ID without a new mask set (run record 15).  It keeps release 1.0's outline, macro places and
 orientations, pin order and pin places, and power grid, and adds no
 function.
+
+Release 1.2.1 changes the RTL once, for the PROFILE rule of the interface
+document, section Register port.  The reason is that the interface left
+PROFILE undefined before the first symbol had ended, and a host can't tell
+those contents from taps.  The change also sets the revision to 0x02, and
+keeps every base layer of release 1.2 (section ECO provisions, Release
+1.2.1).
