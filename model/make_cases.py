@@ -17,6 +17,8 @@ OP_READ = 0x05
 OP_WAIT = 0x06
 OP_READ_MASKED = 0x07
 OP_MARK = 0x08
+OP_RESET = 0x09
+OP_SWEEP = 0x0A
 OP_END = 0xFF
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -278,6 +280,29 @@ class Case:
     def read_profile(self, entry, antenna, tap):
         return self.read(model.REG_PROFILE + 64 * entry + 8 * antenna + tap)
 
+    def read_profile_empty(self, entry, antenna, tap):
+        # With SYMBOLS at 0 a read served by the profile would take set 1, so the word is one that holds taps there.
+        if self.block.symbols != 0:
+            raise model.CaseError('a symbol has ended since the reset')
+        stale = self.block.profile_memory.get((1, entry, antenna))
+        if stale is None or stale[tap] == (0, 0):
+            raise model.CaseError('PROFILE entry %d antenna %d tap %d holds no earlier taps' % (entry, antenna, tap))
+        return self.read_profile(entry, antenna, tap)
+
+    def sweep(self, entry, antenna, tap, delay=0):
+        if self.block.symbols != 0 or len(self.block.pending) != 1:
+            raise model.CaseError('a sweep needs the first symbol after a reset alone in flight')
+        self.block.settle()
+        address = model.REG_PROFILE + 64 * entry + 8 * antenna + tap
+        value, _ = self.block.read(address)
+        if value == 0:
+            raise model.CaseError('PROFILE %04x reads 0 after the symbol, so the sweep cannot see it change' % address)
+        self.op(OP_SWEEP, (delay << 48) | (address << 32) | value)
+
+    def reset(self, cycles=48):
+        self.block.reset()
+        self.op(OP_RESET, cycles)
+
     def cell(self, n_id, delta_ss=0, group_hopping=False, sequence_hopping=False):
         self.write(model.REG_CELL, n_id | (delta_ss << 16))
         self.write(model.REG_CONTROL, int(group_hopping) | (int(sequence_hopping) << 1))
@@ -381,6 +406,7 @@ def passthrough():
     case.read(model.REG_ID)
     case.read(model.REG_STATUS)
     case.read(model.REG_SYMBOLS)
+    case.read_profile(15, 7, 7)
     case.symbol(0, model.DMRS, full_scale=True)
     case.symbol(0, model.SRS, full_scale=True)
     case.drain()
@@ -419,7 +445,9 @@ def dmrs_sizes():
     case.descriptor(2, model.DMRS, 8, 40, cs=3, span=2)
     case.descriptor(2, model.DMRS, 6, 90, comb=1, cs=7, span=1, reserved=0x6B35D)
     case.read(model.REG_ENTRY + 5)
+    case.read_profile(0, 0, 0)
     case.symbol(2, model.DMRS)
+    case.sweep(1, 7, 5)
     case.drain()
     case.read(model.REG_STATUS)
     for entry, antenna, tap in ((0, 0, 0), (0, 3, 7), (1, 7, 5), (1, 7, 6), (4, 2, 3), (5, 6, 5)):
@@ -453,6 +481,26 @@ def dmrs_sizes():
     for entry, antenna, tap in ((6, 0, 0), (6, 1, 0), (6, 2, 0), (6, 3, 0), (0, 5, 3), (0, 6, 1), (5, 2, 7)):
         case.read_profile(entry, antenna, tap)
     case.read(model.REG_SYMBOLS)
+
+    # a core reset empties the profile until the next symbol ends
+    case.reset()
+    case.read(model.REG_ID)
+    case.read(model.REG_SYMBOLS)
+    for entry, antenna, tap in ((0, 1, 0), (1, 6, 4), (2, 3, 5), (3, 7, 4)):
+        case.read_profile_empty(entry, antenna, tap)
+    case.cell(42)
+    case.descriptor(4, model.DMRS, 2, 10, cs=0, span=3)
+    case.descriptor(4, model.DMRS, 1, 50, cs=5, span=12)
+    # The wait and the delay put one PROFILE access in the symbol's last cycle, where a read served by the profile
+    # would take set 1 and the taps of slot 9.  The register port moves an access by whole clk_reg cycles only, so
+    # other values miss that cycle.  The mutant set_early of scripts/profile_mutants.sh fails only when they hit it.
+    case.wait(2)
+    case.symbol(4, model.DMRS)
+    case.sweep(0, 2, 1, delay=50)
+    case.drain()
+    for entry, antenna, tap in ((0, 2, 1), (0, 7, 5), (1, 3, 0)):
+        case.read_profile(entry, antenna, tap)
+    case.read(model.REG_SYMBOLS)
     return case
 
 
@@ -466,6 +514,7 @@ def srs():
     case.descriptor(3, model.SRS, 3, 4, comb=1, cs=2, span=8)
     case.descriptor(3, model.SRS, 4, 20, comb=0, cs=7, span=1)
     case.symbol(3, model.SRS)
+    case.sweep(2, 5, 7, delay=5)
     case.drain()
     case.read(model.REG_STATUS)
     for entry, antenna, tap in ((0, 0, 0), (1, 0, 0), (2, 5, 7), (3, 3, 1)):
@@ -542,6 +591,10 @@ def collisions():
     case.read(model.REG_ID)
     for address in (0x0007, 0x0020, 0x1400):
         case.read(address)
+
+    # PROFILE reads 0 before the first symbol has ended
+    case.read_profile(0, 0, 0)
+    case.read_profile(15, 7, 7)
     case.cell(1)
 
     # before the first symbol every descriptor is future
@@ -622,6 +675,7 @@ def overlap():
     case.descriptor(1, model.DMRS, 4, 10, cs=0, span=6)
     case.descriptor(1, model.DMRS, 6, 12, cs=3, span=9)
     case.symbol(1, model.DMRS)
+    case.sweep(1, 2, 5, delay=9)
     case.drain()
     case.read(model.REG_STATUS)
     case.write(model.REG_STATUS, model.STATUS_OVERLAP)

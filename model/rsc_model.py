@@ -93,7 +93,7 @@ REG_SYMBOLS = 0x0005
 REG_TABLE = 0x0006
 REG_ENTRY = 0x0010
 REG_PROFILE = 0x1000
-ID_VALUE = 0x52534301
+ID_VALUE = 0x52534302
 
 CONTROL_GROUP_HOP = 1 << 0
 CONTROL_SEQUENCE_HOP = 1 << 1
@@ -474,9 +474,14 @@ class Block:
     """
 
     def __init__(self):
+        self.pending = []
+        self.profile_memory = {}
         self.reset()
 
     def reset(self):
+        """Core reset, which clears everything but the profile macro."""
+        if self.pending:
+            raise CaseError('core reset while a symbol is in flight')
         self.control = 0
         self.cell = 0
         self.threshold = 0
@@ -485,8 +490,6 @@ class Block:
         self.table = [None] * ENTRIES
         self.last_key = None
         self.started = 0
-        self.pending = []
-        self.profile_memory = {}
         self.discards = []
         self.used = set()
 
@@ -614,8 +617,9 @@ class Block:
             entry = offset >> 6
             antenna = (offset >> 3) & 7
             tap = offset & 7
+            # no symbol has ended since the reset, so the read is served as one of an unlisted address
             if self.symbols == 0:
-                raise CaseError('PROFILE read before the first symbol ended')
+                return 0
             word = self.profile_memory.get(((self.symbols - 1) % 2, entry, antenna))
             if word is None:
                 raise CaseError('PROFILE word that no symbol has written')

@@ -279,12 +279,13 @@ def check_table(fault):
 
     grid = [[(0, 0)] * model.SUBCARRIERS for _ in range(model.ANTENNAS)]
     block = model.Block()
-    expect('ID', read(model.REG_ID), 0x52534301)
+    expect('ID', read(model.REG_ID), 0x52534302)
     expect('reset TABLE', read(model.REG_TABLE), 0)
     block.write(model.REG_CELL, 0xFFFFFFFF)
     expect('CELL fields', read(model.REG_CELL), 0x001F01FF)
     block.write(model.REG_CELL, 0)
     expect('unlisted', [read(address) for address in (0x0007, 0x0020, 0x1400)], [0, 0, 0])
+    expect('PROFILE before a symbol', [read(address) for address in (0x1000, 0x13FF)], [0, 0])
 
     # every descriptor is future before the first symbol
     expect('key 39', block.descriptor(model.encode_descriptor(19, 1, 1, 0, 0, 0, 1)), 0)
@@ -343,6 +344,70 @@ def check_table(fault):
     report('table', not failures, '%d rule checks, %s' % (count[0], '; '.join(failures) if failures else 'all as specified'))
 
 
+def check_profile(fault):
+    rng = np.random.default_rng(808)
+    cell = model.Cell(42, 0, False, False)
+    failures = []
+    count = [0]
+
+    def expect(label, value, wanted):
+        count[0] += 1
+        if value != wanted:
+            failures.append('%s %r, wanted %r' % (label, value, wanted))
+
+    def setup(block):
+        block.write(model.REG_CELL, cell.n_id)
+        block.write(model.REG_CONTROL, 0)
+
+    def play(block, users, slot):
+        for user in users:
+            block.descriptor(user.word)
+        block.symbol(slot, quantize(sum(user.grid for user in users)))
+
+    def words(block, entry, taps=8):
+        return [block.read(model.REG_PROFILE + 64 * entry + 8 * antenna + t)[0]
+                for antenna in range(model.ANTENNAS) for t in range(taps)]
+
+    # before the first symbol, and while it may still be windowed
+    block = model.Block()
+    setup(block)
+    first = [TestUser(rng, model.DMRS, 2, 10, 0, 0, 3, 4, cell, False),
+             TestUser(rng, model.DMRS, 1, 50, 0, 5, 12, 4, cell, False)]
+    expect('PROFILE before the first symbol', words(block, 0), [0] * 64)
+    play(block, first, 4)
+    try:
+        block.read(model.REG_PROFILE)
+        expect('PROFILE while a symbol is pending', 'a value', 'refused')
+    except model.CaseError:
+        count[0] += 1
+    try:
+        block.reset()
+        expect('reset with a symbol in flight', 'taken', 'refused')
+    except model.CaseError:
+        count[0] += 1
+    block.settle()
+    taps = profile_taps(block, 0, first[0].taps)
+    error = tap_error_db(taps, first[0].true_taps)
+    expect('taps of the first symbol', error < RESIDUAL_LIMIT_DB, True)
+    before_reset = words(block, 1)
+    expect('taps are not all 0', any(before_reset), True)
+
+    # A core reset empties PROFILE until the next symbol ends, and the macro keeps its words.
+    block.reset()
+    expect('SYMBOLS after the reset', block.read(model.REG_SYMBOLS)[0], 0)
+    expect('PROFILE after the reset', words(block, 1), before_reset if fault else [0] * 64)
+    setup(block)
+    second = [TestUser(rng, model.DMRS, 3, 20, 0, 2, 4, 6, cell, False)]
+    play(block, second, 6)
+    block.settle()
+    error = tap_error_db(profile_taps(block, 0, second[0].taps), second[0].true_taps)
+    expect('taps of the symbol after the reset', error < RESIDUAL_LIMIT_DB, True)
+    expect('entry 1 keeps its words of set 0', words(block, 1), before_reset)
+
+    report('profile', not failures, '%d rule checks, %s'
+           % (count[0], '; '.join(failures) if failures else 'PROFILE reads 0 from each reset until a symbol ends'))
+
+
 def check_beats(fault):
     rng = np.random.default_rng(606)
     grid = [[(int(rng.integers(-32768, 32768)), int(rng.integers(-32768, 32768))) for _ in range(model.SUBCARRIERS)]
@@ -388,6 +453,7 @@ def main():
     check_tables(arguments.fault)
     check_beats(arguments.fault)
     check_table(arguments.fault)
+    check_profile(arguments.fault)
     check_r1(arguments.fault)
     check_r2(arguments.fault)
     check_srs_eight(arguments.fault)

@@ -16,7 +16,7 @@ module dibba_rsc_tb;
   localparam real REG_PHASE = 1.301;
   localparam real REG_RESET_DELAY = 0.5;
   localparam real CORE_RESET_DELAY = 0.1;
-  localparam [31:0] ID_VALUE = 32'h52534301;
+  localparam [31:0] ID_VALUE = 32'h52534302;
   localparam [63:0] OPS_FILL = 64'hee00_0000_0000_0000;
   localparam [127:0] WORD_FILL = 128'h0bad_f111_0bad_f111_0bad_f111_0bad_f111;
 
@@ -28,6 +28,14 @@ module dibba_rsc_tb;
   localparam [15:0] ADDRESS_SYMBOLS = 16'h0005;
   localparam [15:0] ADDRESS_TABLE = 16'h0006;
   localparam [15:0] ADDRESS_ENTRY = 16'h0010;
+  localparam [15:0] ADDRESS_PROFILE = 16'h1000;
+  localparam [15:0] ADDRESS_PROFILE_LAST = 16'h13ff;
+
+  // A PROFILE read counts as waiting on windowing when its acknowledge is this many clk_core cycles later than that of
+  // an undisturbed one, which is more than three clk_reg cycles of synchronizer jitter.
+  localparam integer PROFILE_WAIT_MARGIN = 16;
+  // A sweep fails when SYMBOLS still reads 0 this long after it began, which is longer than any case's symbol.
+  localparam integer SWEEP_CYCLES = 400000;
 
   // A port's outputs fall by the fifth edge after its reset input falls, so they are low from the sixth edge on.
   // The port opens at the fifth edge after the input rises at the earliest.
@@ -533,6 +541,87 @@ module dibba_rsc_tb;
       fail($sformatf("register %h read %h, expected %h under mask %h (%s)", address, read_data, expected, mask, what));
   endtask
 
+  // PROFILE against SYMBOLS across the end of the first symbol after a reset
+  // The two reads take turns.  A SYMBOLS read that returns 0 had its access before the symbol's last cycle, so every
+  // PROFILE read before it must have returned 0.  One that returns 1 had its access in that cycle or later, so every
+  // PROFILE read after it must return the taps.  Only the PROFILE read between the two may return either, and the
+  // answers may switch only once.  Without known taps the reads before the end are checked alone.
+  task automatic profile_sweep(input [15:0] address, input [31:0] taps, input reg taps_known, input integer delay,
+                               input string what);
+    integer start;
+    integer zeros;
+    integer hits;
+    integer symbols_zero;
+    integer final_reads;
+    reg ended;
+    reg switched;
+    reg [31:0] read_data;
+    reg [31:0] first_data;
+    reg done;
+    if (taps_known && taps === 32'd0)
+      fail($sformatf("%s: the taps of PROFILE %h are 0, which cannot show the switch", what, address));
+    zeros = 0;
+    hits = 0;
+    symbols_zero = 0;
+    final_reads = 0;
+    ended = 1'b0;
+    switched = 1'b0;
+    first_data = 32'd0;
+    wait_core_cycles(delay);
+    start = core_edge;
+    @(negedge clk_reg);
+    while (!ended || (taps_known && final_reads < 2)) begin
+      reg_access(1'b0, address, 32'd0, 1'b0, read_data, done);
+      if (!done) begin
+        fail($sformatf("%s: PROFILE read of %h did not complete", what, address));
+      end else if (ended) begin
+        final_reads = final_reads + 1;
+        if (taps_known && read_data !== taps)
+          fail($sformatf("%s: PROFILE %h read %h once SYMBOLS had read 1, expected the taps %h", what, address,
+                         read_data, taps));
+      end else if (read_data === 32'd0) begin
+        zeros = zeros + 1;
+        if (switched)
+          fail($sformatf("%s: PROFILE %h read 0 after it had read %h", what, address, first_data));
+      end else begin
+        hits = hits + 1;
+        if (!switched)
+          first_data = read_data;
+        switched = 1'b1;
+        if (taps_known && read_data !== taps)
+          fail($sformatf("%s: PROFILE %h read %h, expected 0 or the taps %h", what, address, read_data, taps));
+      end
+      if (!ended) begin
+        reg_access(1'b0, ADDRESS_SYMBOLS, 32'd0, 1'b0, read_data, done);
+        if (!done) begin
+          fail($sformatf("%s: SYMBOLS read did not complete", what));
+        end else if (read_data === 32'd0) begin
+          symbols_zero = symbols_zero + 1;
+          if (switched)
+            fail($sformatf("%s: PROFILE %h read %h before a SYMBOLS read that returned 0", what, address, first_data));
+        end else if (read_data === 32'd1) begin
+          ended = 1'b1;
+        end else begin
+          fail($sformatf("%s: SYMBOLS read %h during the sweep, expected 0 or 1", what, read_data));
+          ended = 1'b1;
+        end
+        if (!ended && core_edge - start > SWEEP_CYCLES) begin
+          fail($sformatf("%s: SYMBOLS still read 0 after %0d clk_core cycles", what, SWEEP_CYCLES));
+          ended = 1'b1;
+          final_reads = 2;
+        end
+      end
+    end
+    if (symbols_zero == 0)
+      fail($sformatf("%s: the first SYMBOLS read of the sweep already returned 1", what));
+    if (taps_known)
+      $display("%s: PROFILE %h read 0 in %0d reads and then the taps in %0d, with SYMBOLS read 0 in %0d", what, address,
+               zeros, hits + final_reads, symbols_zero);
+    else
+      $display("%s: PROFILE %h read 0 in %0d of %0d reads, with SYMBOLS read 0 in %0d", what, address, zeros,
+               zeros + hits, symbols_zero);
+  endtask
+
   task automatic wait_core_cycles(input integer cycles);
     integer i;
     for (i = 0; i < cycles; i = i + 1) begin
@@ -656,6 +745,17 @@ module dibba_rsc_tb;
             mark_count = mark_count + 1;
           end
         end
+        8'h09: begin
+          @(posedge clk_core);
+          #(CORE_RESET_DELAY);
+          pulse_core_reset(op[31:0]);
+          @(negedge clk_core);
+          while (core_blocked)
+            @(negedge clk_core);
+        end
+        8'h0a: begin
+          profile_sweep(op[47:32], op[31:0], 1'b1, {24'd0, op[55:48]}, $sformatf("op %0d", pc - 1));
+        end
         8'hff: begin
           drain(64);
           ended = 1'b1;
@@ -743,6 +843,8 @@ module dibba_rsc_tb;
     reg_read_checked(ADDRESS_TABLE, 32'd0, 32'hffffffff, when);
     for (i = 0; i < 16; i = i + 1)
       reg_read_checked(ADDRESS_ENTRY + i[15:0], 32'd0, 32'hffffffff, when);
+    reg_read_checked(ADDRESS_PROFILE, 32'd0, 32'hffffffff, when);
+    reg_read_checked(ADDRESS_PROFILE_LAST, 32'd0, 32'hffffffff, when);
   endtask
 
   // reset in mid-traffic
@@ -896,6 +998,10 @@ module dibba_rsc_tb;
         reg_read_checked(ADDRESS_CONTROL, 32'd0, 32'hffffffff, "after a flush");
         reg_read_checked(ADDRESS_TABLE, 32'd0, 32'hffffffff, "after a flush");
         reg_write_checked(ADDRESS_THRESHOLD, 32'd0);
+
+        // profile until the first symbol after a core reset ends
+        if (hit_core)
+          profile_sweep(ADDRESS_PROFILE_LAST, 32'd0, 1'b0, 0, "after a core reset");
       end
 
       // the reset, with ingest and egress both busy
@@ -923,6 +1029,92 @@ module dibba_rsc_tb;
     drain(64);
     if (hit_core && abandoned_symbols == abandoned_before)
       fail("the core reset abandoned no symbol");
+  endtask
+
+  // PROFILE read cut off by a core reset
+  // PROFILE reads go out back to back while symbols pass, until one is still unanswered well after an undisturbed one
+  // would have been.  Only windowing holds a read that long, and it holds one for about 200 cycles, so the core reset
+  // then comes while the read waits.  The port repeats the read after the reset, and it must return 0.  The search
+  // gives up after 2000 reads, the time of several symbols.
+  task automatic profile_wait_reset();
+    integer normal;
+    integer start;
+    integer next_symbol;
+    integer tries;
+    integer resets;
+    reg [31:0] read_data;
+    reg done;
+    reg sent;
+    reg waiting;
+    reg reads_done;
+
+    // acknowledge time of an undisturbed read
+    drain(16);
+    @(negedge clk_reg);
+    fork
+      reg_access(1'b0, ADDRESS_PROFILE, 32'd0, 1'b0, read_data, done);
+      begin
+        @(posedge clk_core);
+        while (reg_req !== 1'b1)
+          @(posedge clk_core);
+        start = core_edge;
+        while (reg_ack !== 1'b1)
+          @(posedge clk_core);
+        normal = core_edge - start;
+      end
+    join
+    $display("an undisturbed PROFILE read is acknowledged %0d clk_core cycles after its request", normal);
+
+    waiting = 1'b0;
+    reads_done = 1'b0;
+    tries = 0;
+    resets = core_reset_count;
+    fork
+      // symbols back to back, up to the first whole one after the reset
+      begin
+        @(negedge clk_core);
+        next_symbol = 0;
+        sent = 1'b0;
+        while (!reads_done && !(sent && core_reset_count != resets)) begin
+          send_symbol(next_symbol % case_symbols, case_code[next_symbol % case_symbols], 0, sent);
+          next_symbol = next_symbol + 1;
+        end
+      end
+
+      // reads until one waits, and the reset then
+      begin
+        while (!waiting && tries < 2000) begin
+          @(negedge clk_reg);
+          tries = tries + 1;
+          fork
+            reg_access(1'b0, ADDRESS_PROFILE, 32'd0, 1'b0, read_data, done);
+            begin
+              @(posedge clk_core);
+              while (reg_req !== 1'b1)
+                @(posedge clk_core);
+              start = core_edge;
+              while (reg_ack !== 1'b1 && core_edge - start < normal + PROFILE_WAIT_MARGIN)
+                @(posedge clk_core);
+              if (reg_ack !== 1'b1) begin
+                waiting = 1'b1;
+                $display("PROFILE read %0d still waits %0d clk_core cycles after its request, core reset at clk_core edge %0d",
+                         tries, core_edge - start, core_edge);
+                #(CORE_RESET_DELAY);
+                pulse_core_reset(48);
+              end
+            end
+          join
+          if (waiting && (!done || read_data !== 32'd0))
+            fail($sformatf("PROFILE read cut off by a core reset returned %h after the reset, expected 0", read_data));
+        end
+        if (!waiting)
+          fail("no PROFILE read waited on windowing");
+        else
+          profile_sweep(ADDRESS_PROFILE, 32'd0, 1'b0, 0, "after a core reset that cut off a waiting read");
+        reads_done = 1'b1;
+      end
+    join
+    drain(64);
   endtask
 
   // resets in every cycle of a register transfer
@@ -1163,6 +1355,7 @@ module dibba_rsc_tb;
       if (reset_mode == "core") begin
         initial_reset(48, 16);
         reset_episode(1'b1, 1'b0, 48, 12, 0, 2);
+        profile_wait_reset();
       end else if (reset_mode == "reg") begin
         initial_reset(48, 16);
         reset_episode(1'b0, 1'b1, 12, 12, 0, 0);
