@@ -14,6 +14,8 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/func.sdc constraints/shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
+# the Python that has the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_SHARED := $(filter-out flow/check_% flow/report_% flow/picture.tcl flow/views%.tcl $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
@@ -25,7 +27,7 @@ PLACED_NETLIST := $(BUILD)/placed.v
 FINAL_DEF := $(BUILD)/final.def
 GDS := $(BUILD)/$(TOP).gds
 
-.PHONY: synth synth-units floorplan place cts route final gds views picture picture-spares picture-eco equivalence equivalence-synth bench sram-gate sram-capture early floorplan-check \
+.PHONY: synth synth-units floorplan place cts route final gds views picture picture-spares picture-eco picture-release equivalence equivalence-synth bench sram-gate sram-capture early floorplan-check \
 	ci signoff kit-release eco signoff-eco check-eco compare-release model-check chain clean FORCE
 
 # content stamps
@@ -37,16 +39,33 @@ $(shell mkdir -p $(@D))$(file >$@.next,$(2))
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
+# base RTL
+# rtl/ holds release 1.2.1, a metal-only ECO on release 1.2. The base layouts are release 1.2's, rebuilt from release
+# 1.2's RTL, which is rtl/ with the ECO's RTL patch taken back.
+RELEASE_ECO := eco/release_1_2_1
+BASE_RTL := $(addprefix $(BUILD)/base/,$(RTL))
+
+$(STAMPS)/base_rtl: FORCE
+	$(call stamp,$(RTL) $(RELEASE_ECO)/rtl.patch,)
+
+$(BASE_RTL) &: $(STAMPS)/base_rtl
+	rm -rf $(BUILD)/base
+	mkdir -p $(BUILD)/base/rtl
+	cp $(RTL) $(BUILD)/base/rtl/
+	patch -R -s -d $(BUILD)/base -p1 < $(RELEASE_ECO)/rtl.patch
+
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) $(SYNTHESIS_VERSION))
+$(STAMPS)/synth: FORCE $(BASE_RTL)
+	$(call stamp,$(BASE_RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) \
+		$(SYNTHESIS_VERSION))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	env SYNTH_DIR=$(SYNTH_DIR) LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	env SYNTH_DIR=$(SYNTH_DIR) LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(BASE_RTL) 2>&1 | \
+		tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/flavours.txt
 
 # The same synthesis with each unit kept as a module, for the cell count by unit only.
@@ -128,6 +147,14 @@ picture-spares: $(FINAL_DEF)
 	env DEF=$(FINAL_DEF) PNG=$(BUILD)/layout_plain.png HIGHLIGHT="spare_*" HIGHLIGHT_PNG=doc/layout_spares.png \
 		$(PICTURE) flow/picture.tcl
 
+# Release 1.2.1's cells and changed nets, over its routed layout around the two spare groups that it uses.
+RELEASE_AREA := 110 165 185 266
+picture-release: $(RELEASE_DEF)
+	env DEF=$(RELEASE_DEF) PNG=$(RELEASE_BUILD)/layout_plain.png ECO_PNG=doc/layout_1_2_1.png ECO_AREA="$(RELEASE_AREA)" \
+		ECO_NETS="$$(awk '$$1 == "connect" { print $$4 }' $(RELEASE_ECO)/patch.txt | sort -u)" \
+		ECO_CELLS="$$(awk '$$1 == "connect" { print $$2 }' $(RELEASE_ECO)/patch.txt | sort -u)" \
+		$(PICTURE) flow/picture.tcl
+
 picture-eco: $(ECO_DEF)
 	env DEF=$(ECO_DEF) PNG=doc/layout_eco.png PLATFORM_DIR=$(KIT_ECO) $(PICTURE) flow/picture.tcl
 
@@ -141,12 +168,12 @@ floorplan-check: $(PLACED_DEF)
 # $(1) name, $(2) netlist
 define equivalence
 $(STAMPS)/$(1): FORCE $(2) $(SYNTH_NETLIST)
-	$$(call stamp,$$(RTL) $(2) $$(SYNTH_NETLIST) tools/equivalence.yaml tools/drop_ports.py,$$(REFERENCE_WITHOUT_SCAN) $$(EQUIVALENCE_JOB) $$(EQUIVALENCE) $$(EQUIVALENCE_VERSION))
+	$$(call stamp,$$(BASE_RTL) $(2) $$(SYNTH_NETLIST) tools/equivalence.yaml tools/drop_ports.py,$$(REFERENCE_WITHOUT_SCAN) $$(EQUIVALENCE_JOB) $$(EQUIVALENCE) $$(EQUIVALENCE_VERSION))
 
 $(BUILD)/$(1)/equivalent: $(STAMPS)/$(1)
 	rm -rf $(BUILD)/$(1)
 	mkdir -p $(BUILD)/$(1)/in
-	$$(REFERENCE_WITHOUT_SCAN) --findings $(BUILD)/$(1)/in/reference.findings -o $(BUILD)/$(1)/in/reference.v $$(RTL)
+	$$(REFERENCE_WITHOUT_SCAN) --findings $(BUILD)/$(1)/in/reference.findings -o $(BUILD)/$(1)/in/reference.v $$(BASE_RTL)
 	$$(WITHOUT_SCAN_OUTPUTS) < $(2) > $(BUILD)/$(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(BUILD)/$(1)/in/stages
 	$$(EQUIVALENCE_JOB) > $(BUILD)/$(1)/job.yaml
@@ -176,15 +203,17 @@ sram-gate:
 sram-capture:
 	env SIMULATE="$(SIMULATE)" RTL="$(RTL)" sh scripts/sram_capture.sh $(BUILD)/sram_capture
 
-ci: model-check chain bench sram-gate sram-capture place equivalence early floorplan-check
+ci: model-check chain bench sram-gate sram-capture profile-mutants place equivalence early floorplan-check
 
-# The whole sign-off runs the model checks and the turnaround test, rebuilds both designs from the sources, runs the
-# command on each, the own checks on each and the views of each. Every step runs, and the target fails after the last
-# one when any step failed.
+# The whole sign-off runs the model checks and the turnaround test, rebuilds release 1.2's two base layouts from the
+# sources and checks them against release 1.2's, applies release 1.2.1's metal-only ECO to each, and runs the command,
+# the own checks and the views on each ECO'd layout. Every step runs, and the target fails after the last one when any
+# step failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := model-check chain signoff-frozen own-checks eco signoff-eco own-checks-eco views views-eco
-.PHONY: signoff-frozen own-checks-eco
+SIGNOFF_STEPS := model-check chain profile-mutants base-check signoff-release own-checks signoff-eco own-checks-eco \
+	views-base views views-eco views-compare
+.PHONY: signoff-release own-checks-eco
 signoff:
 	failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -192,7 +221,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-signoff-frozen: $(GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+signoff-release: $(RELEASE_GDS) $(RELEASE_DEF) $(RELEASE_SYNTH) $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # own checks
@@ -207,7 +236,8 @@ CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavo
 # $(1) suffix of the targets, $(2) build folder, $(3) final stage, $(4) final DEF, $(5) kit, $(6) synthesized netlist,
 # $(7) the design's sign-off folder, $(8) further checks
 define own_checks
-.PHONY: scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) spares-check$(1) own-checks$(1)
+.PHONY: scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) eco-cells$(1) spares-check$(1) \
+	own-checks$(1)
 scan-shift$(1): $(2)/$(3).v
 	env SIMULATE="$$(SIMULATE)" sh scripts/scan_shift.sh $(2)/$(3).v $$(CHAIN_REPORT) $(2)/scan_shift \
 		$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
@@ -238,14 +268,27 @@ sram-clocks$(1): $(2)/$(3).odb
 			$$(LAYOUT) -log $(2)/logs/sram_clocks_$$$$tag.log flow/report_sram_clocks.tcl || exit 1; \
 	done
 
-# The spare groups and the revision cells of the ECO provisions, on the final DEF and netlist.
+# The clock and the slack of the cells that the ECO's patch connects, at each corner, on the sign-off's parasitics.
+eco-cells$(1): $(2)/$(3).odb
+	mkdir -p $(2)/logs $(2)/reports
+	for corner in slow typical fast; do \
+		tag=$$$$(echo $$$$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/'); \
+		env BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=constraints/func.sdc STAGE=$(3) CORNER=$$$$corner \
+			SPEF=$(7)/parasitics/$$$$tag.spef PATCH=$$(RELEASE_ECO)/patch.txt REPORT=$(2)/reports/eco_cells_$$$$tag.rpt \
+			$$(LAYOUT) -log $(2)/logs/eco_cells_$$$$tag.log flow/report_eco_cells.tcl || exit 1; \
+	done
+
+# The spare groups and the revision cells of the ECO provisions, on the final DEF and netlist, with the spares that
+# the patch connects in use.
 spares-check$(1): $(4) $(2)/$(3).v
 	mkdir -p $(2)/reports
 	python3 scripts/check_spares.py --def $(4) --netlist $(2)/$(3).v --settings flow/settings.tcl \
+		--patch $$(RELEASE_ECO)/patch.txt --revision $$(RELEASE_REVISION) \
 		$$(addprefix --lef ,$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LEFS))) | tee $(2)/reports/spares_check.rpt
 
 own-checks$(1):
-	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) spares-check$(1) $(8); do \
+	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) eco-cells$(1) \
+		spares-check$(1) $(8); do \
 		$$(MAKE) --no-print-directory $$$$check || failed=1; \
 	done; \
 	exit $$$$failed
@@ -256,12 +299,12 @@ endef
 # REFERENCE is the build folder of release 1.0, made from its own commit with make views; the final DEFs, the pin
 # orders and the LEF abstracts must be equal.
 REFERENCE ?=
-compare-release: $(FINAL_DEF) views
+compare-release: $(RELEASE_DEF) views
 	test -n "$(REFERENCE)" || { echo "compare-release: REFERENCE is not set"; exit 1; }
-	python3 scripts/check_eco.py $(REFERENCE)/final.def $(FINAL_DEF)
-	python3 scripts/pin_order.py $(REFERENCE)/final.def --compare $(FINAL_DEF)
-	cmp $(REFERENCE)/views/$(TOP).pins.csv $(BUILD)/views/$(TOP).pins.csv
-	cmp $(REFERENCE)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef
+	python3 scripts/check_eco.py $(REFERENCE)/final.def $(RELEASE_DEF)
+	python3 scripts/pin_order.py $(REFERENCE)/final.def --compare $(RELEASE_DEF)
+	cmp $(REFERENCE)/views/$(TOP).pins.csv $(RELEASE_BUILD)/views/$(TOP).pins.csv
+	cmp $(REFERENCE)/views/$(TOP).lef $(RELEASE_BUILD)/views/$(TOP).lef
 	echo "compare-release: the layout, pin order and LEF equal those of $(REFERENCE)"
 
 # kit-update eco
@@ -323,88 +366,114 @@ $(ECO_BUILD)/reports/check_eco.rpt: $(ECO_STAMPS)/check
 
 eco: $(ECO_GDS) $(ECO_BUILD)/reports/check_eco.rpt
 
-signoff-eco: eco
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
 check-eco: $(ECO_BUILD)/reports/check_eco.rpt
 
-# metal-only eco
-# A metal-only ECO patches the release's routed database. METAL_ECO holds the change twice: as a patch of the RTL, which
-# synthesis turns into the netlist that the ECO must equal, and as the patch of spare and revision connections that
-# makes it in metal. The trial in eco/trial is not released; it is signed off as a configuration of its own.
-METAL_ECO ?= eco/trial
-METAL_BUILD ?= build/$(TOP)_trial
-METAL_STAMPS := $(METAL_BUILD)/stamps
-METAL_RTL := $(addprefix $(METAL_BUILD)/,$(RTL))
-METAL_SYNTH := $(METAL_BUILD)/synth/$(TOP).v
-METAL_DEF := $(METAL_BUILD)/3_metal_eco.def
-METAL_GDS := $(METAL_BUILD)/$(TOP).gds
-METAL_CHECK := $(METAL_BUILD)/reports/check_metal_eco.rpt
-METAL_SIGNOFF_CONFIG := signoff/$(TOP)_trial.toml
-METAL_CHECKS := lock,frozen,equiv,structure,placement,routing,antenna,drc,lvs,slack,clocks,electrical,parasitics
-METAL_ENV = env BUILD=$(METAL_BUILD) START=$(FROZEN_ODB) PATCH=$(METAL_ECO)/patch.txt SDC=constraints/func.sdc \
-	SHIFT_SDC=constraints/shift.sdc THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+# release 1.2.1
+# A metal-only ECO patches a release's routed database. RELEASE_ECO holds the change twice: as a patch of the RTL,
+# which the base RTL above takes back, and as the patch of spare and revision connections that makes it in metal. It
+# is applied to both layouts of release 1.2, the block's own and the kit-update ECO, and each ECO'd layout is signed
+# off against the netlist of rtl/ with its own base's layers kept.
+RELEASE_REVISION := 0x02
+RELEASE_BUILD ?= build/$(TOP)_1_2_1
+RELEASE_ECO_BUILD ?= build/$(TOP)_eco_1_2_1
+RELEASE_SYNTH_DIR := $(RELEASE_BUILD)/synth
+RELEASE_SYNTH := $(RELEASE_SYNTH_DIR)/$(TOP).v
+RELEASE_DEF := $(RELEASE_BUILD)/3_metal_eco.def
+RELEASE_GDS := $(RELEASE_BUILD)/$(TOP).gds
+RELEASE_ECO_DEF := $(RELEASE_ECO_BUILD)/3_metal_eco.def
+RELEASE_ECO_GDS := $(RELEASE_ECO_BUILD)/$(TOP).gds
 
-$(METAL_STAMPS)/rtl: FORCE
-	$(call stamp,$(RTL) $(METAL_ECO)/rtl.patch,)
+$(RELEASE_BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) \
+		$(SYNTHESIS_VERSION))
 
-$(METAL_RTL) &: $(METAL_STAMPS)/rtl
-	rm -rf $(METAL_BUILD)/rtl
-	mkdir -p $(METAL_BUILD)/rtl
-	cp $(RTL) $(METAL_BUILD)/rtl/
-	patch -s -d $(METAL_BUILD) -p1 < $(METAL_ECO)/rtl.patch
+$(RELEASE_SYNTH): $(RELEASE_BUILD)/stamps/synth
+	rm -rf $(RELEASE_SYNTH_DIR)
+	mkdir -p $(RELEASE_SYNTH_DIR)
+	env SYNTH_DIR=$(RELEASE_SYNTH_DIR) LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(RTL) \
+		> $(RELEASE_SYNTH_DIR)/synth.log 2>&1
 
-$(METAL_STAMPS)/synth: FORCE $(METAL_RTL)
-	$(call stamp,$(METAL_RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) $(SYNTHESIS_VERSION))
+# $(1) suffix of the targets, $(2) build folder, $(3) base database, $(4) base DEF, $(5) base GDS, $(6) kit
+define metal_eco
+$(2)/stamps/3_metal_eco: FORCE $(3)
+	$$(call stamp,$(3) $$(RELEASE_ECO)/patch.txt eco/3_metal_eco.tcl $$(FLOW_SHARED) $$(SDC) $$(SDC_HELPER),\
+		BUILD=$(2) START=$(3) PLATFORM_DIR=$(6) THREADS=$$(THREADS) $$(LAYOUT) $$(LAYOUT_VERSION))
 
-$(METAL_SYNTH): $(METAL_STAMPS)/synth
-	rm -rf $(METAL_BUILD)/synth
-	mkdir -p $(METAL_BUILD)/synth
-	env SYNTH_DIR=$(METAL_BUILD)/synth LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(METAL_RTL) \
-		> $(METAL_BUILD)/synth/synth.log 2>&1
+$(2)/3_metal_eco.odb $(2)/3_metal_eco.def $(2)/3_metal_eco.v &: $(2)/stamps/3_metal_eco
+	mkdir -p $(2)/logs $(2)/reports
+	env BUILD=$(2) START=$(3) PATCH=$$(RELEASE_ECO)/patch.txt SDC=constraints/func.sdc \
+		SHIFT_SDC=constraints/shift.sdc THREADS=$$(THREADS) PLATFORM_DIR=$(6) \
+		$$(LAYOUT) -log $(2)/logs/3_metal_eco.log eco/3_metal_eco.tcl
 
-$(METAL_STAMPS)/3_metal_eco: FORCE $(FROZEN_ODB)
-	$(call stamp,$(FROZEN_ODB) $(METAL_ECO)/patch.txt eco/3_metal_eco.tcl $(FLOW_SHARED) $(SDC) $(SDC_HELPER),\
-		$(METAL_ENV) $(LAYOUT) $(LAYOUT_VERSION))
+$(2)/stamps/gds: FORCE $(2)/3_metal_eco.def
+	$$(call stamp,$(2)/3_metal_eco.def eco/2_gds.tcl flow/gds_merge.py flow/settings.tcl,\
+		PLATFORM_DIR=$(6) $$(LAYOUT) $$(LAYOUT_VERSION))
 
-$(METAL_BUILD)/3_metal_eco.odb $(METAL_DEF) $(METAL_BUILD)/3_metal_eco.v &: $(METAL_STAMPS)/3_metal_eco
-	mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports
-	$(METAL_ENV) $(LAYOUT) -log $(METAL_BUILD)/logs/3_metal_eco.log eco/3_metal_eco.tcl
+$(2)/$(TOP).gds: $(2)/stamps/gds
+	env BUILD=$(2) DEF=$(2)/3_metal_eco.def THREADS=$$(THREADS) PLATFORM_DIR=$(6) \
+		$$(LAYOUT) -log $(2)/logs/gds.log eco/2_gds.tcl
 
-$(METAL_STAMPS)/gds: FORCE $(METAL_DEF)
-	$(call stamp,$(METAL_DEF) eco/2_gds.tcl flow/gds_merge.py flow/settings.tcl,$(METAL_ENV) $(LAYOUT) $(LAYOUT_VERSION))
+# Only metal and vias differ from the base: the cells, places and nets of both DEFs, and the layers of both GDS files.
+.PHONY: metal-eco$(1) metal-check$(1) mask-list$(1) rerouted-windows$(1)
+metal-eco$(1): $(2)/$(TOP).gds
 
-$(METAL_GDS): $(METAL_STAMPS)/gds
-	$(METAL_ENV) DEF=$(METAL_DEF) $(LAYOUT) -log $(METAL_BUILD)/logs/gds.log eco/2_gds.tcl
+metal-check$(1): $(4) $(2)/3_metal_eco.def
+	mkdir -p $(2)/reports
+	python3 scripts/check_metal_eco.py --expect-connections $$(RELEASE_ECO)/connections.txt $(4) \
+		$(2)/3_metal_eco.def | tee $(2)/reports/check_metal_eco.rpt
 
-$(METAL_STAMPS)/check: FORCE $(METAL_DEF) $(FINAL_DEF)
-	$(call stamp,$(METAL_DEF) $(FINAL_DEF) $(METAL_ECO)/connections.txt scripts/check_metal_eco.py,)
+mask-list$(1): $(5) $(2)/$(TOP).gds
+	mkdir -p $(2)/reports
+	$$(KLAYOUT_PYTHON) scripts/mask_list.py $(5) $(2)/$(TOP).gds --top $$(TOP) --platform $(6) \
+		--threads $$(THREADS) --out $(2)/reports/mask_list.rpt
 
-$(METAL_CHECK): $(METAL_STAMPS)/check
-	python3 scripts/check_metal_eco.py --expect-connections $(METAL_ECO)/connections.txt $(FINAL_DEF) $(METAL_DEF) | tee $@
+# The sign-off's DRC windows, cut evenly over the die, that hold a wire of a rerouted net, for the DRC draws.
+rerouted-windows$(1): $(4) $(2)/3_metal_eco.def
+	mkdir -p $(2)/reports
+	python3 scripts/rerouted_windows.py --split $(4) $(2)/3_metal_eco.def \
+		--out $(2)/reports/rerouted_windows.txt | tee $(2)/reports/rerouted_windows.rpt
+endef
 
-.PHONY: metal-eco signoff-trial
-metal-eco: $(METAL_GDS) $(METAL_SYNTH) $(METAL_CHECK)
+$(eval $(call metal_eco,,$(RELEASE_BUILD),$(FROZEN_ODB),$(FINAL_DEF),$(GDS),$(PLATFORM_DIR)))
+$(eval $(call metal_eco,-eco,$(RELEASE_ECO_BUILD),$(ECO_BUILD)/1_kit_eco.odb,$(ECO_DEF),$(ECO_GDS),$(KIT_ECO)))
 
-# The trial's bench would read the released ID, so the checks of function are left out, and power and drop with
-# them, which the bench's workload drives.
-# The metal-only comparison is seen to fail on broken copies of the release's final DEF.
-.PHONY: metal-check-selftest
-metal-check-selftest: $(FINAL_DEF)
-	sh scripts/check_metal_eco_selftest.sh $(FINAL_DEF) $(METAL_BUILD)/check_selftest
+RELEASE_ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+signoff-eco: $(RELEASE_ECO_GDS) $(RELEASE_ECO_DEF) $(RELEASE_SYNTH) $(ECO_DEF)
+	signoff run $(RELEASE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-trial: metal-eco metal-check-selftest
-	signoff run $(METAL_SIGNOFF_CONFIG) --only $(METAL_CHECKS) -j $(SIGNOFF_JOBS) --out $(METAL_BUILD)/signoff
+# The base layouts must be release 1.2's, to the byte, or the ECO's masks would not fit the base masks made.
+.PHONY: base-check base-check-selftest
+base-check: $(FINAL_DEF) $(ECO_DEF)
+	sh scripts/check_base.sh $(RELEASE_ECO)/base.sha256 $(FINAL_DEF) $(ECO_DEF)
+	$(MAKE) --no-print-directory base-check-selftest
 
-# The spare check is seen to fail on broken copies of the final layout, once for the frozen design.
+base-check-selftest: $(FINAL_DEF) $(ECO_DEF)
+	sh scripts/check_base_selftest.sh $(RELEASE_ECO)/base.sha256 $(FINAL_DEF) $(ECO_DEF) $(BUILD)/base_check_selftest
+
+# The spare check is seen to fail on broken copies of the base layout.
 .PHONY: spares-selftest
 spares-selftest: $(FINAL_DEF) $(FINAL_NETLIST)
 	sh scripts/check_spares_selftest.sh $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/spares_selftest
 
-$(eval $(call own_checks,,$(BUILD),$(FINAL_STAGE),$(FINAL_DEF),$(PLATFORM_DIR),$(SYNTH_NETLIST),build/signoff/$(TOP),\
-	spares-selftest))
-$(eval $(call own_checks,-eco,$(ECO_BUILD),1_kit_eco,$(ECO_DEF),$(KIT_ECO),$(ECO_BUILD)/synth.v,build/signoff/$(TOP)_eco,\
-	check-eco))
+# The metal-only comparison is seen to fail on broken copies of the base's final DEF.
+.PHONY: metal-check-selftest
+metal-check-selftest: $(FINAL_DEF)
+	sh scripts/check_metal_eco_selftest.sh $(FINAL_DEF) $(RELEASE_BUILD)/check_selftest
+
+# The mask list is seen to fail on broken copies of the base's GDS.
+.PHONY: mask-list-selftest
+mask-list-selftest: $(GDS)
+	env KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" sh scripts/mask_list_selftest.sh $(GDS) $(RELEASE_BUILD)/mask_selftest
+
+$(eval $(call own_checks,,$(RELEASE_BUILD),3_metal_eco,$(RELEASE_DEF),$(PLATFORM_DIR),$(RELEASE_SYNTH),build/signoff/$(TOP),\
+	metal-check mask-list spares-selftest metal-check-selftest mask-list-selftest))
+$(eval $(call own_checks,-eco,$(RELEASE_ECO_BUILD),3_metal_eco,$(RELEASE_ECO_DEF),$(KIT_ECO),$(RELEASE_SYNTH),build/signoff/$(TOP)_eco,\
+	metal-check-eco mask-list-eco check-eco))
+
+# Each mutant of the PROFILE register in the top-level bench, in four states and from a random start.
+.PHONY: profile-mutants
+profile-mutants:
+	env SIMULATE="$(SIMULATE)" RANDOM_START="$(RANDOM_START)" sh scripts/profile_mutants.sh $(BUILD)/profile_mutants
 
 # model and long tests
 model-check:
@@ -416,7 +485,7 @@ chain:
 	env SIMULATE="$(SIMULATE)" sh scripts/run_chain.sh
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_ECO)
+	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_ECO) $(RELEASE_BUILD) $(RELEASE_ECO_BUILD)
 
 # hand-off views
 include flow/views.mk

@@ -36,6 +36,19 @@ if {[info exists ::env(HIGHLIGHT)]} {
     gui::clear_highlights 0
 }
 
+# an ECO's cells and changed nets, highlighted over the cells in the area that it changed
+if {[info exists ::env(ECO_PNG)]} {
+    gui::set_display_controls "Nets/*" visible false
+    foreach name $::env(ECO_NETS) {
+        select -type Net -name $name -highlight 0
+    }
+    foreach name $::env(ECO_CELLS) {
+        select -type Inst -name $name -highlight 1
+    }
+    save_image -area $::env(ECO_AREA) -width $width $::env(ECO_PNG)
+    gui::clear_highlights -1
+}
+
 # heat maps, each alone over the cells
 if {[info exists ::env(MAPS)]} {
     gui::set_display_controls "Nets/*" visible false

@@ -1,4 +1,4 @@
-.PHONY: views-eco
+.PHONY: views-base views-eco views-compare
 
 VIEWS_CORNERS := slow typical fast
 VIEWS_SHIFT_CORNERS := slow fast
@@ -51,5 +51,14 @@ $(2)/stamps/views_checked: $(2)/stamps/views_check
 $(1): $$($(1)_FILES) $$($(1)_DIR)/$(TOP).pins.csv $(2)/stamps/views_checked
 endef
 
-$(eval $(call hand_off_views,views,$(BUILD),$(FINAL_STAGE),$(PLATFORM_DIR),$(FINAL_DEF),$(GDS)))
-$(eval $(call hand_off_views,views-eco,$(ECO_BUILD),1_kit_eco,$(KIT_ECO),$(ECO_DEF),$(ECO_GDS)))
+$(eval $(call hand_off_views,views-base,$(BUILD),$(FINAL_STAGE),$(PLATFORM_DIR),$(FINAL_DEF),$(GDS)))
+$(eval $(call hand_off_views,views,$(RELEASE_BUILD),3_metal_eco,$(PLATFORM_DIR),$(RELEASE_DEF),$(RELEASE_GDS)))
+$(eval $(call hand_off_views,views-eco,$(RELEASE_ECO_BUILD),3_metal_eco,$(KIT_ECO),$(RELEASE_ECO_DEF),$(RELEASE_ECO_GDS)))
+
+# A metal-only ECO keeps the abstract and the pin order of its base, so that the chip top needs no new abstract.
+views-compare: views-base views views-eco
+	cmp $(BUILD)/views/$(TOP).lef $(RELEASE_BUILD)/views/$(TOP).lef
+	cmp $(BUILD)/views/$(TOP).lef $(RELEASE_ECO_BUILD)/views/$(TOP).lef
+	cmp $(BUILD)/views/$(TOP).pins.csv $(RELEASE_BUILD)/views/$(TOP).pins.csv
+	cmp $(BUILD)/views/$(TOP).pins.csv $(RELEASE_ECO_BUILD)/views/$(TOP).pins.csv
+	echo "views-compare: both ECO'd layouts have release 1.2's LEF abstract and pin order"

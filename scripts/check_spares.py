@@ -466,7 +466,7 @@ def nearest_groups(points, group_centers, pitch):
     return result
 
 
-def check_ties(view, masters, groups, components):
+def check_ties(view, masters, groups, components, used):
     problems = defaultdict(list)
     inputs = 0
     outputs = 0
@@ -485,19 +485,31 @@ def check_ties(view, masters, groups, components):
             if member == tie:
                 continue
             master = masters[components[member]]
+            taken = used.get(member, set())
             for pin in master.inputs():
                 inputs += 1
-                allowed.add((member, pin))
                 net = view.net_of.get((member, pin))
                 if net is None:
                     problems["inputs open"].append(f"{member} {pin}")
-                elif net != tie_net:
-                    problems["inputs off tie"].append(f"{member} {pin} on {net}")
+                elif pin in taken:
+                    if net == tie_net:
+                        problems["used inputs on tie"].append(f"{member} {pin}")
+                else:
+                    allowed.add((member, pin))
+                    if net != tie_net:
+                        problems["inputs off tie"].append(f"{member} {pin} on {net}")
             for pin in master.outputs():
                 outputs += 1
                 others = view.others(member, pin)
-                if others:
+                if pin in taken:
+                    if not others:
+                        problems["used outputs open"].append(f"{member} {pin}")
+                elif others:
                     problems["outputs"].append(f"{member} {pin} drives {' '.join(map(' '.join, others[:2]))}")
+        for member in sorted(set(used) & set(members)):
+            for pin in sorted(used[member] - set(masters[components[member]].inputs())
+                              - set(masters[components[member]].outputs())):
+                problems["used pins unknown"].append(f"{member} {pin}")
         strangers = [entry for entry in view.pins.get(tie_net, []) if entry not in allowed]
         if strangers:
             problems["tie nets"].append(f"{tie_net} also has {' '.join(map(' '.join, strangers[:2]))}"
@@ -688,6 +700,38 @@ def check_reach(report, masters, components, units, base, centers, limit):
                         + f", over {5 * top} um {bins[top]}")
 
 
+# A metal-only ECO's patch names the spare pins that it connects, in lines 'connect INSTANCE PIN NET'.
+def read_used(path):
+    used = defaultdict(set)
+    if path is None:
+        return used
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) == 4 and words[0] == "connect" and words[1].startswith("spare_"):
+                used[words[1]].add(words[2])
+    if not used:
+        raise CheckError(f"the patch {path} connects no spare")
+    return used
+
+
+def report_used(report, groups, components, used):
+    unknown = sorted(name for name in used if not any(name in members for members in groups.values()))
+    lines = []
+    for group, members in sorted(groups.items()):
+        taken = sorted(name for name in members if name in used)
+        if not taken:
+            continue
+        kinds = Counter(SPARE_NAME.match(name).group(3) or "tie" for name in taken)
+        left = Counter(SPARE_NAME.match(name).group(3) or "tie" for name in members if name not in used)
+        lines.append(f"group {group} uses " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+                     + "; left " + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())))
+    report.add(f"used: {len(used)} spares of {len(lines)} groups"
+               + (f"; not spares of any group: {' '.join(unknown[:3])}" if unknown else ""),
+               ["used"] if unknown else [])
+    report.lines.extend("  " + line for line in lines)
+
+
 def check_revision(report, masters, components, units, layout, netlist, logical, expected):
     cells = {}
     problems = []
@@ -804,11 +848,15 @@ def run(args):
     centers = check_spread(report, masters, components, units, groups)
     check_reach(report, masters, components, units, base, centers, args.max_distance)
     spare_masters = {name: components[name][0] for members in groups.values() for name in members}
+    used = read_used(args.patch)
+    if args.patch is not None:
+        report_used(report, groups, components, used)
     for view in (layout, logical):
-        inputs, outputs, problems = check_ties(view, masters, groups, spare_masters)
+        inputs, outputs, problems = check_ties(view, masters, groups, spare_masters, used)
         report.add(f"ties in the {view.source}: {inputs} spare inputs, {outputs} spare outputs"
                    + ("".join(f"; {tag} {len(items)} (first {items[0]})" for tag, items in problems.items())
-                      or ", all inputs on their group's tie net, all outputs open"),
+                      or (", the patch's pins connected, all other inputs on their group's tie net, all other "
+                          "outputs open" if used else ", all inputs on their group's tie net, all outputs open")),
                    list(problems))
     check_revision(report, masters, components, units, layout, netlist, logical, args.revision)
     return report
@@ -823,6 +871,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="a cell or macro LEF; repeat for each")
     parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x01, help="expected revision value")
     parser.add_argument("--max-distance", type=float, default=30.0, help="farthest a cell may be from a group, um")
+    parser.add_argument("--patch", help="a metal-only ECO's patch, whose connected spare pins are in use")
     # A usage error is a failed check too, so it exits 1 rather than argparse's 2.
     parser.error = lambda message: (print(f"spares check: FAIL (can't run: {message})"), sys.exit(1))
     args = parser.parse_args()

@@ -11,6 +11,7 @@ out=$3
 root=$(cd "$(dirname "$0")/.." && pwd)
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 revision=${REVISION:-0x01}
+patch=${PATCH:-$root/eco/release_1_2_1/patch.txt}
 mkdir -p "$out"
 
 lefs="--lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -225,6 +226,7 @@ bad_case mix_changed mix
 other=$(python3 -c "print(hex(int('$revision', 0) ^ 0x80))")
 run revision_value "revision value" "$def" "$netlist" "$root/flow/settings.tcl" "--revision $other"
 run reach "reach" "$def" "$netlist" "$root/flow/settings.tcl" "--revision $revision --max-distance 5"
+run patch_not_applied "used inputs on tie" "$def" "$netlist" "$root/flow/settings.tcl" "--revision $revision --patch $patch"
 
 echo "check_spares: $passes passed, $failures failed"
 [ $failures -eq 0 ]

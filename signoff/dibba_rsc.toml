@@ -4,10 +4,16 @@ design = "design.json"
 # Both shift clocks come from one tester clock. In func the SDC bounds the paths between them as crossings.
 related_clocks = [["clk_core", "clk_reg"]]
 
+# Release 1.2.1: the metal-only ECO of eco/release_1_2_1 on release 1.2's layout, against the netlist of rtl/.
 [files]
-synth = "build/dibba_rsc/synth/dibba_rsc.v"
-def = "build/dibba_rsc/final.def"
-gds = "build/dibba_rsc/dibba_rsc.gds"
+synth = "build/dibba_rsc_1_2_1/synth/dibba_rsc.v"
+def = "build/dibba_rsc_1_2_1/3_metal_eco.def"
+gds = "build/dibba_rsc_1_2_1/dibba_rsc.gds"
+
+# Only metal and vias may change: every cell, filler, tap and decap stays where release 1.2 put it.
+[frozen]
+start = "build/dibba_rsc/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

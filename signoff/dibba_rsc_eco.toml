@@ -4,10 +4,12 @@ design = "design.json"
 # Both shift clocks come from one tester clock. In func the SDC bounds the paths between them as crossings.
 related_clocks = [["clk_core", "clk_reg"]]
 
+# Release 1.2.1 on the kit-update ECO: the metal-only ECO of eco/release_1_2_1 on release 1.2's kit-update layout,
+# against the netlist of rtl/.
 [files]
-synth = "build/dibba_rsc_eco/synth.v"
-def = "build/dibba_rsc_eco/1_kit_eco.def"
-gds = "build/dibba_rsc_eco/dibba_rsc.gds"
+synth = "build/dibba_rsc_1_2_1/synth/dibba_rsc.v"
+def = "build/dibba_rsc_eco_1_2_1/3_metal_eco.def"
+gds = "build/dibba_rsc_eco_1_2_1/dibba_rsc.gds"
 
 # the released kit
 # The release marks its banned cells dont_use and keeps their views, since the frozen start still holds them.
@@ -26,14 +28,10 @@ name = "FF"
 lib = ["build/kit_eco/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2[12]*.lib*"]
 rcx = "build/kit_eco/rcx_patterns.rules"
 
-# The ECO replaces and resizes cells and reroutes their nets. Ports, pins, the outline, the clock tree and the supply
-# layers above the signal layers stay as frozen. Placement is not kept, since every moved cell would need its name
-# here, and the grid below M8 shares its layers with rerouted signal wires: the ECO's own check compares the macros,
-# taps and the whole power grid with the frozen DEF instead.
+# Only metal and vias may change: every cell, filler, tap and decap stays where release 1.2's kit-update ECO put it.
 [frozen]
-start = "build/dibba_rsc_eco/frozen.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
+start = "build/dibba_rsc_eco/1_kit_eco.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
