@@ -11,12 +11,12 @@ dibba_rsc,exceptions,10
 dibba_rsc,hold_slack_ns,0.00173
 dibba_rsc,max_delays_ns,0.904224
 dibba_rsc,period_ns,0.904224
-dibba_rsc,power_mw,82.8789
+dibba_rsc,power_mw,82.8808
 dibba_rsc,setup_slack_ns,0.023944
-dibba_rsc,synth_cells,63458
-dibba_rsc,timed_endpoints,70450
+dibba_rsc,synth_cells,63737
+dibba_rsc,timed_endpoints,70452
 dibba_rsc,turnaround_us,344.99
-dibba_rsc,wire_length_um,835720
+dibba_rsc,wire_length_um,835827
 dibba_rsc_eco,bench_re_cycles,32.201
 dibba_rsc_eco,bench_symbol_us,279.526
 dibba_rsc_eco,bench_turnaround_cycles_0,309134
@@ -29,9 +29,9 @@ dibba_rsc_eco,exceptions,10
 dibba_rsc_eco,hold_slack_ns,0.004382
 dibba_rsc_eco,max_delays_ns,0.904224
 dibba_rsc_eco,period_ns,0.904224
-dibba_rsc_eco,power_mw,83.7287
+dibba_rsc_eco,power_mw,83.7306
 dibba_rsc_eco,setup_slack_ns,0.018618
-dibba_rsc_eco,synth_cells,63458
-dibba_rsc_eco,timed_endpoints,70450
+dibba_rsc_eco,synth_cells,63737
+dibba_rsc_eco,timed_endpoints,70452
 dibba_rsc_eco,turnaround_us,344.99
-dibba_rsc_eco,wire_length_um,845952
+dibba_rsc_eco,wire_length_um,846061
