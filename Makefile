@@ -430,8 +430,8 @@ mask-list$(1): $(5) $(2)/$(TOP).gds
 # The sign-off's DRC windows, cut evenly over the die, that hold a wire of a rerouted net, for the DRC draws.
 rerouted-windows$(1): $(4) $(2)/3_metal_eco.def
 	mkdir -p $(2)/reports
-	python3 scripts/rerouted_windows.py --split $(4) $(2)/3_metal_eco.def \
-		--out $(2)/reports/rerouted_windows.txt | tee $(2)/reports/rerouted_windows.rpt
+	python3 scripts/rerouted_windows.py --split $(4) $(2)/3_metal_eco.def --out $(2)/reports/rerouted_windows.txt \
+		--changed-out $(2)/reports/changed_windows.txt | tee $(2)/reports/rerouted_windows.rpt
 endef
 
 $(eval $(call metal_eco,,$(RELEASE_BUILD),$(FROZEN_ODB),$(FINAL_DEF),$(GDS),$(PLATFORM_DIR)))

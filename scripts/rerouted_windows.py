@@ -180,6 +180,7 @@ def main():
     parser.add_argument("--tile", type=float, default=10.0, help="window size in um (default 10)")
     parser.add_argument("--split", action="store_true", help="cut the die into equal windows of about TILE um")
     parser.add_argument("--out", type=Path, help="file that receives the windows, one \"x y\" a line")
+    parser.add_argument("--changed-out", type=Path, help="file that receives the windows of the changed wiring itself")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="technology LEF that defines the vias")
     args = parser.parse_args()
 
@@ -243,8 +244,14 @@ def main():
           f"{len(touched)} of them the changed wiring itself")
     for first in range(0, len(ordered), 16):
         print(", ".join(f"{x} {y}" for x, y in ordered[first:first + 16]))
+    wired = sorted(touched, key=lambda place: (place[1], place[0]))
+    print("windows of the changed wiring itself:")
+    for first in range(0, len(wired), 16):
+        print(", ".join(f"{x} {y}" for x, y in wired[first:first + 16]))
     if args.out:
         args.out.write_text("".join(f"{x} {y}\n" for x, y in ordered))
+    if args.changed_out:
+        args.changed_out.write_text("".join(f"{x} {y}\n" for x, y in wired))
     if not differing:
         print("rerouted windows: no net differs")
     return 0
