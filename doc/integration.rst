@@ -12,9 +12,13 @@ differ are given for each.
 Hand-off views
 --------------
 
-``make views`` writes the views of the frozen block from its final database
-into ``build/dibba_rsc/views``, and ``make views-eco`` those of the ECO into
-``build/dibba_rsc_eco/views``.  ``make signoff`` builds both.  No view is
+``make views`` writes the views of release 1.2.1 from its final database
+into ``build/dibba_rsc_1_2_1/views``, and ``make views-eco`` those of release
+1.2.1 on the kit-update ECO into ``build/dibba_rsc_eco_1_2_1/views``.  ``make
+views-base`` writes release 1.2's into ``build/dibba_rsc/views``, and ``make
+views-compare`` fails unless the LEF abstract and the pin order of both
+release 1.2.1 layouts equal release 1.2's byte for byte.  ``make signoff``
+builds them all.  No view is
 committed.  Each view is read back where it is written, and the target fails
 when one does not read cleanly.
 
@@ -150,7 +154,8 @@ clk_reg   FF      231.3         212.7 to 243.7   232.0         213.3 to 244.4
 ========  ======  ============  ===============  ============  ===============
 
 These figures are release 1.2's (run record 15, whole sign-off with
-``--record``).  The clock-tree stage holds each clock's mean latency at
+``--record``), and release 1.2.1's means equal them to 0.1 ps on both
+layouts (run record 17).  The clock-tree stage holds each clock's mean latency at
 release 1.1's, and the means lie within 7 ps of release 1.1's at every
 corner, frozen and ECO: at SS 428.4 and 448.5 ps frozen, 442.1 and 452.1 ps
 ECO, for ``clk_core`` and ``clk_reg``.  A chip top balanced to release 1.1
@@ -272,7 +277,9 @@ frozen     82.88       0.91% (6.34 mV) in ``u_bank1_ram3``   0.76% (5.29 mV) in 
 ECO        83.73       0.91% (6.36 mV) in ``u_bank1_ram3``   0.76% (5.32 mV) in ``u_bank0_ram2``
 =========  ==========  ====================================  ==============================================
 
-These are the figures of release 1.2 (run record 15).  Release 1.1 dropped
+These are the figures of release 1.2 (run record 15).  Release 1.2.1 gives
+82.88 and 83.73 mW and the same drops to 0.001 point (run record 17).
+Release 1.1 dropped
 0.92% on VDD and 0.80% on VSS at 83.57 mW, and release 1.0, whose SRAMs were
 clocked on every edge, 1.37% and 1.19% at 116.08 mW.  The spare groups draw
 leakage only, 0.2 uW in all.
@@ -450,8 +457,9 @@ Bits 7:0 of the ID register come from the pairs
 ``u_sequencer.u_revision.rev_bit[i].u_high`` (TIEHIx1_ASAP7_75t_R) and
 ``.u_low`` (TIELOx1_ASAP7_75t_R), i = 0 to 7, which stand side by side.  In
 release 1.2 bit 0 is wired to its ``u_high`` and bits 1 to 7 to their
-``u_low``, which gives 0x01.  A revision change moves a bit's load pins to the
-other cell's output, on metal alone.
+``u_low``, which gives 0x01.  In release 1.2.1 bit 1 is wired to its
+``u_high`` and the others to their ``u_low``, which gives 0x02.  A revision
+change moves a bit's load pins to the other cell's output, on metal alone.
 
 Requesting a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,17 +479,51 @@ line                                 effect
 ``disconnect INSTANCE PIN``          leaves the pin open
 ===================================  ==================================================
 
-``make metal-eco METAL_ECO=eco/FOLDER`` patches the RTL, synthesizes it,
-applies the connections to the release's final database, reroutes the nets
-whose pins changed on the signal layers, writes the DEF, the netlist and the
-GDS, and compares the layout with the release's:
-every cell, filler, tap and decap, the pins, the outline and the grid must be
-unchanged, and the report lists the nets rerouted and the shapes removed and
-added on each layer.  ``make signoff-trial`` signs the result off as its own
-configuration, with ``[frozen]`` keeping the base layers, pins, pin order and
-outline, equivalence against the patched RTL's netlist, and the layout,
-routing, DRC, LVS and timing checks.  The abstract and the pin order do not
-change, and only the masks from V1 to M7 can differ.
+``make metal-eco`` applies the connections of ``RELEASE_ECO`` (the Makefile's
+folder, ``eco/release_1_2_1``) to the block's own release database, and
+``make metal-eco-eco`` to the kit-update ECO's.  Each reroutes the nets whose
+pins changed on the signal layers and writes the DEF, the netlist and the
+GDS.  ``make metal-check`` compares the layout with its base: every cell,
+filler, tap and decap, the pins, the outline and the grid must be unchanged,
+and the report lists the nets rerouted and the shapes removed and added on
+each layer.  ``make mask-list`` compares the two GDS files layer by layer and
+fails unless only metal and via layers differ.  ``make signoff-release`` and
+``make signoff-eco`` sign the ECO'd layouts off, with ``[frozen]`` keeping
+the base layers, pins, pin order and outline of each one's base, and
+equivalence against the netlist synthesized from ``rtl/``.  The abstract and
+the pin order do not change.
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 is a metal-only ECO on release 1.2 (specification, ECO
+provisions, Release 1.2.1).  For the chip it changes three things.
+
+The masks.  The base layers of release 1.2 are reused, and only the masks
+that ``make mask-list`` names are made again, the twelve from V1 to M7
+(V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7), for either layout
+(run record 17).  The wells, fins, gates, active, selects, local
+interconnect, threshold layers, M1, V0, M8 and M9 are equal.
+
+The timing views.  The LEF abstract and the pin order equal release 1.2's
+byte for byte, so the chip top keeps its abstract, its floorplan and its
+pin-to-pin routing.  The netlist, the SPEF, the two SDC files and the five
+Liberty models are written again from the ECO'd layouts, since six spare
+cells now carry logic and 18 to 21 nets were rerouted; the top reads them in
+place of release 1.2's.  The change reaches no port path: the new cells sit
+between the register port's address flops and the sequencer's read
+registers, inside the block.  The two SDC files are equal to release
+1.2's, and the Liberty models differ in 0.9 to 3.9% of their values, by at
+most 0.42 ps, and by at most 2.0 ps in one table of the block's own slow
+model whose breakpoints moved.  The clock arrivals at the port registers
+are release 1.2's to 0.1 ps at every corner, so the top's clock balance
+holds.
+
+What firmware sees.  The ID register reads 0x52534302.  A PROFILE read
+returns 0 until the first symbol after the last core reset has ended, and
+does not wait on windowing while it returns 0.  Afterwards PROFILE reads
+return the taps as in release 1.2.  A driver that serves both releases
+tells them apart by the revision in ID.
 
 Not checked
 -----------

@@ -724,16 +724,20 @@ so the antenna check finds nothing, and a fix that adds no cell could add no
 diode; the router's choice of layers is the only antenna measure.
 
 The change is first written as RTL, and its netlist is synthesized from that
-RTL.  The ECO is then signed off as a configuration of its own, with the
-start database's base layers, pins, pin order and outline kept and checked
-unchanged, equivalence against the new RTL's netlist, and the layout,
-routing, DRC, LVS and timing checks.  A spare flop keeps its instance name,
+RTL.  The ECO'd layout is then signed off in whole, with the start
+database's base layers, pins, pin order and outline kept and checked
+unchanged, equivalence against the new RTL's netlist, the bench and the
+gate-level runs of the new RTL, and the layout, routing, DRC, LVS, timing,
+power and drop checks.  An own check lists the masks that differ, from a
+comparison of the two GDS files layer by layer, and fails unless all are
+metal or via masks.  A spare flop keeps its instance name,
 and equivalence pairs it with the new RTL's register by its function.  An own
 comparison lists the cells, places, nets and wires of both layouts as well.
 The testbench, the model and the test cases expect release 1.2.1's ID,
 0x52534302, and its PROFILE rule (the interface document, section Register
-port).  A change of the revision or of the function changes them with it,
-and a trial that is not released is not judged by them.
+port).  A later fix that changes the revision or the function changes them
+with it.  The trial of release 1.2 (run record 15) was not released and is
+retired.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -755,8 +759,7 @@ read returns whatever the profile macro holds, its power-up contents after
 power-up, and a host can't tell them from taps.  The rule does not cover an
 entry that no symbol has written since power-up, which still reads the
 macro's power-up contents once the first symbol has ended.  The revision
-becomes 0x02.  The plan below is that of the patch, and
-the layout's figures are left to its run record.
+becomes 0x02.  The layouts' figures are in run record 17.
 
 The change is one register bit, ``profile_filled`` (section Register reads),
 and five gates, which the spare groups hold.  The register's clock joins a

@@ -157,3 +157,70 @@ check                              what it checks                               
 The trial ECO's netlist was proved equal to the netlist synthesized from the
 trial RTL, which sets the revision to 0x02; the locked bench was not run on
 it, since it expects 0x01.
+
+Release 1.2.1
+-------------
+
+The bench, the model and the cases now give release 1.2.1's ID, 0x52534302,
+and its PROFILE rule.  The bench changed only there; every other check in
+it stands as in release 1.2.  Against release 1.2's bench:
+
+- ``ID_VALUE`` is 0x52534302.
+- A new task, ``profile_sweep``, alternates PROFILE and SYMBOLS reads until
+  SYMBOLS reads 1, then makes two more PROFILE reads.  Every PROFILE read
+  that completed before a SYMBOLS read returned 0 must return 0, every one
+  started after SYMBOLS returned 1 must return the model's taps, the answers
+  must switch once from 0 to the taps and never back, and at least one
+  SYMBOLS read must return 0.  The cases srs, overlap and dmrs_sizes sweep
+  across their first symbol's end; dmrs_sizes then takes a core reset, reads
+  ID, SYMBOLS and four PROFILE words that must return 0, and sweeps across
+  the next symbol's end.  One PROFILE access of its second sweep lands in the
+  cycle where that symbol ends.
+- The ops interpreter takes two new operations, a core reset (0x09) and a
+  PROFILE sweep (0x0A), which ``model/make_cases.py`` writes.
+- After the first reset of the min run, and after each episode with a core
+  reset, PROFILE reads 0 until SYMBOLS reads 1.
+- A new task, ``profile_wait_reset``, in the ``+reset=core`` run, issues
+  PROFILE reads back to back during a symbol and pulses the core reset when
+  one is still unanswered 16 cycles after an undisturbed read would have
+  been.  The repeated read must return 0, and PROFILE must read 0 until the
+  first symbol after the reset has ended.
+
+The model returns 0 for a PROFILE read before the first symbol since the
+last reset, where it refused such a read before, and keeps the profile
+memory across a core reset, as the macro does.  ``model/test_model.py``
+checks the rule in nine more assertions, and all of its 24 checks fail
+under ``--fault``.
+
+``make profile-mutants`` (``scripts/profile_mutants.sh``) runs eight mutants
+of the new register through the bench runs that should catch them, in four
+states and from a random start: stuck low, a reset value of 1, a lost reset,
+never set, set by any access, set by a symbol's first beat, set a cycle
+early, and the AND with the profile address term removed.  All eight were
+caught, and the unmutated copy passed.  Against release 1.2's bench and
+cases the script missed six of the eight.
+
+Weak points of these tests:
+
+- A register set one cycle late is not caught.  The bench cannot see the
+  cycle in which the first symbol ends, so it accepts either answer for the
+  one PROFILE read between the last SYMBOLS read of 0 and the first of 1.
+- The read in the cycle where a symbol ends is hit by a case tuned to the
+  RTL's timing (dmrs_sizes, a wait of 2 cycles before the symbol and a sweep
+  delay of 50).  If that timing changes, the access moves, and ``make
+  profile-mutants`` then reports the early mutant as missed.
+- The ``+reset=core`` run checks PROFILE only up to the first symbol after
+  the reset, since passthrough writes no taps.  The waiting read's timing is
+  judged from outside: an internal probe, not kept, saw it waiting on
+  windowing when the reset came.
+- The sign-off's mutant draw did not pick ``profile_filled``; the eight
+  mutants above stand in for it.
+
+The whole sign-off of both release 1.2.1 layouts (run record 17) ran the
+bench on the RTL: all twelve runs passed, with 32.201 cycles a RE-antenna and
+279.526 us a symbol, as before, and the runs took 10.8 s together in the
+simulator against the bench's 40 s.  Lines stayed at 100% (1,111 of 1,111)
+and branches at 99.8% (543 of 544, the same ``rsc_reg_port`` branch missed
+as before), and gatesim passed all 24 runs on the synthesized and final
+netlists of each layout.  The mutant check caught 26 of 30 and 20 of 20 in
+control logic; its four survivors are release 1.2's.
