@@ -45,6 +45,18 @@ endef
 RELEASE_ECO := eco/release_1_2_1
 BASE_RTL := $(addprefix $(BUILD)/base/,$(RTL))
 
+# release 1.2.1's builds, named here because rules below take them as prerequisites, which make expands when it reads
+# the rule
+RELEASE_REVISION := 0x02
+RELEASE_BUILD ?= build/$(TOP)_1_2_1
+RELEASE_ECO_BUILD ?= build/$(TOP)_eco_1_2_1
+RELEASE_SYNTH_DIR := $(RELEASE_BUILD)/synth
+RELEASE_SYNTH := $(RELEASE_SYNTH_DIR)/$(TOP).v
+RELEASE_DEF := $(RELEASE_BUILD)/3_metal_eco.def
+RELEASE_GDS := $(RELEASE_BUILD)/$(TOP).gds
+RELEASE_ECO_DEF := $(RELEASE_ECO_BUILD)/3_metal_eco.def
+RELEASE_ECO_GDS := $(RELEASE_ECO_BUILD)/$(TOP).gds
+
 $(STAMPS)/base_rtl: FORCE
 	$(call stamp,$(RTL) $(RELEASE_ECO)/rtl.patch,)
 
@@ -373,15 +385,6 @@ check-eco: $(ECO_BUILD)/reports/check_eco.rpt
 # which the base RTL above takes back, and as the patch of spare and revision connections that makes it in metal. It
 # is applied to both layouts of release 1.2, the block's own and the kit-update ECO, and each ECO'd layout is signed
 # off against the netlist of rtl/ with its own base's layers kept.
-RELEASE_REVISION := 0x02
-RELEASE_BUILD ?= build/$(TOP)_1_2_1
-RELEASE_ECO_BUILD ?= build/$(TOP)_eco_1_2_1
-RELEASE_SYNTH_DIR := $(RELEASE_BUILD)/synth
-RELEASE_SYNTH := $(RELEASE_SYNTH_DIR)/$(TOP).v
-RELEASE_DEF := $(RELEASE_BUILD)/3_metal_eco.def
-RELEASE_GDS := $(RELEASE_BUILD)/$(TOP).gds
-RELEASE_ECO_DEF := $(RELEASE_ECO_BUILD)/3_metal_eco.def
-RELEASE_ECO_GDS := $(RELEASE_ECO_BUILD)/$(TOP).gds
 
 $(RELEASE_BUILD)/stamps/synth: FORCE
 	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) \
