@@ -33,6 +33,8 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 15   1.2, frozen design          final            +23.9      0            +1.7        9         0          12,111.3
 15   1.2, ECO                    final            +18.6      0            +4.4        --        0          12,305.1
 15   1.2, trial metal-only ECO   final            +23.9      0            +0.9        --        0          12,111.3
+17   1.2.1 on the own layout     metal-only ECO   +23.9      0            +1.7        --        0          12,111.3
+17   1.2.1 on the kit-update     metal-only ECO   +18.6      0            +4.4        --        0          12,305.1
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
@@ -60,7 +62,13 @@ runs, the trial metal-only ECO and the whole sign-off of both
 configurations against release 1.1, and record 16 the release run of 1.2
 from a clean checkout and the DRC draws.  The first three rows of record 15
 give the flow's final report; its last three give the sign-off's figures, the
-trial's with the hold of SS, where its worst lies.
+trial's with the hold of SS, where its worst lies.  Records 17 and 18
+belong to release 1.2.1: record 17 the metal-only ECO on both layouts of
+release 1.2, its masks, its whole sign-off against release 1.2, the DRC
+draws over the rerouted windows and the review of release 1.2, and record
+18 the release run of 1.2.1 from a clean checkout.  The rows of record 17
+give the sign-off's figures of the ECO'd layouts, which have no global
+route of their own.
 ``signoff.csv`` holds the main figures of
 the whole runs of both configurations, which the sign-off's record check
 compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts
