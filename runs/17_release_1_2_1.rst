@@ -156,7 +156,10 @@ against the RTL too.  The bench passed its twelve runs on the RTL, and
 gatesim passed all 24 runs on the synthesized and final netlists of each.
 Coverage was 100% of lines (1,111) and 99.8% of branches (543 of 544), and
 the mutant draw caught 26 of 30 and 20 of 20; the four survivors are
-release 1.2's.
+release 1.2's.  The bench's changes against release 1.2's bench, and the
+eight mutants of the new register that ``make profile-mutants`` runs since
+the draw did not pick it, are listed in the verification runs, section
+Release 1.2.1.
 
 Before and after
 ----------------
