@@ -1,4 +1,12 @@
 set platform /opt/orfs/flow/platforms/asap7
+# A grade built on another copy of the kit names it, and its constraints.
+if {[info exists env(KIT_DIR)]} {
+    set platform $env(KIT_DIR)
+}
+set sdc constraints/func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc $env(SYNTH_SDC)
+}
 set out $env(SYNTH_DIR)
 file mkdir $out
 set_thread_count $env(THREADS)
@@ -20,7 +28,17 @@ flow_source $platform/setRC.tcl
 # cells
 # Every flop must have a scan twin for the swap after the floorplan, so only DFFHQNx1 to x3 (SDFHx1 to x3) remain.
 # The fractional drives stay barred as in the platform.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# the cells that a kit release bans, one name a line
+if {[info exists env(BANNED_CELLS)]} {
+    set banned [open $env(BANNED_CELLS)]
+    lappend dont_use {*}[split [string trim [read $banned]] \n]
+    close $banned
+    # A release's list also names cells of flavours that are not read.
+    set_dont_use -quiet $dont_use
+} else {
+    set_dont_use $dont_use
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # registers
@@ -34,9 +52,14 @@ read_rtl -top dibba_rsc -parameter LANES=$env(LANES) {*}$argv
 if {[info exists env(SYNTH_UNITS)]} {
     set_keep_hierarchy $env(SYNTH_UNITS)
 }
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+# Another draw of the same design, for the spread of a new base.
+if {[info exists env(SYNTH_SEED)]} {
+    synthesize -stages $out/stages -seed $env(SYNTH_SEED)
+} else {
+    synthesize -stages $out/stages
+}
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
