@@ -1,7 +1,10 @@
 TOP := dibba_rsc
 LANES ?= 4
 THREADS ?= 4
-BUILD := build/$(TOP)
+# A speed grade builds from its own folder under grades/ and into a build folder of its own, while every rule below
+# keeps its meaning. With no grade named this is the 1,105.92 MHz grade, release 1.2.1.
+GRADE ?=
+BUILD := build/$(TOP)$(if $(GRADE),_$(GRADE))
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -12,12 +15,29 @@ MAKEFLAGS += --no-builtin-rules
 include tools/tools.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
-SDC := constraints/func.sdc constraints/shift.sdc
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SYNTH_ENV :=
+GRADE_ENV :=
+GRADE_FILES :=
+GRADE_SYNTH_FILES :=
+GRADE_STAGES :=
+MASK_LIST_ARGS :=
+PROFILE_MUTANTS_ENV :=
+METAL_CHECK_ARGS = --expect-connections $(RELEASE_ECO)/connections.txt
+# the stock kit, from which a kit release is made
+STOCK_PLATFORM_DIR := $(PLATFORM_DIR)
+KIT_ECO ?= build/kit_eco
+BANNED_CELLS := $(KIT_ECO)/banned_cells.txt
+ifneq ($(GRADE),)
+include flow/$(GRADE)/grade.mk
+endif
+SDC := $(FUNC_SDC) $(SHIFT_SDC)
 SDC_HELPER := /opt/signoff/sdc.tcl
 # the Python that has the klayout module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_SHARED := $(filter-out flow/check_% flow/report_% flow/picture.tcl flow/views%.tcl $(wildcard flow/[0-9]*_*.tcl),$(wildcard flow/*.tcl flow/*.py))
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 STAMPS := $(BUILD)/stamps
 
 SYNTH_DIR := $(BUILD)/synth
@@ -42,7 +62,7 @@ endef
 # base RTL
 # rtl/ holds release 1.2.1, a metal-only ECO on release 1.2. The base layouts are release 1.2's, rebuilt from release
 # 1.2's RTL, which is rtl/ with the ECO's RTL patch taken back.
-RELEASE_ECO := eco/release_1_2_1
+RELEASE_ECO ?= eco/release_1_2_1
 BASE_RTL := $(addprefix $(BUILD)/base/,$(RTL))
 
 # release 1.2.1's builds, named here because rules below take them as prerequisites, which make expands when it reads
@@ -69,14 +89,16 @@ $(BASE_RTL) &: $(STAMPS)/base_rtl
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth: FORCE $(BASE_RTL)
-	$(call stamp,$(BASE_RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) \
+SYNTH_RTL ?= $(BASE_RTL)
+
+$(STAMPS)/synth: FORCE $(SYNTH_RTL) $(GRADE_SYNTH_FILES)
+	$(call stamp,$(SYNTH_RTL) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER) $(GRADE_SYNTH_FILES),$(if $(SYNTH_ENV),$(SYNTH_ENV) )LANES=$(LANES) $(SYNTHESIZE) \
 		$(SYNTHESIS_VERSION))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	env SYNTH_DIR=$(SYNTH_DIR) LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(BASE_RTL) 2>&1 | \
+	env $(if $(SYNTH_ENV),$(SYNTH_ENV) )SYNTH_DIR=$(SYNTH_DIR) LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(SYNTH_RTL) 2>&1 | \
 		tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/flavours.txt
 
@@ -85,16 +107,19 @@ UNITS := rsc_ingest rsc_symbol_buffer rsc_regen rsc_tap_array rsc_window rsc_egr
 	rsc_reset_sync
 synth-units:
 	rm -rf $(BUILD)/synth_units
-	env SYNTH_DIR=$(BUILD)/synth_units LANES=$(LANES) THREADS=$(THREADS) SYNTH_UNITS="$(UNITS)" \
-		$(SYNTHESIZE) $(RTL) > $(BUILD)/synth_units.log 2>&1
+	env $(if $(SYNTH_ENV),$(SYNTH_ENV) )SYNTH_DIR=$(BUILD)/synth_units LANES=$(LANES) THREADS=$(THREADS) \
+		SYNTH_UNITS="$(UNITS)" $(SYNTHESIZE) $(RTL) > $(BUILD)/synth_units.log 2>&1
 	cat $(BUILD)/synth_units/cells_by_module.txt
 
 # layout
 # Every numbered script in flow/ is a stage. In the order of its number each reads the database of the one before
 # (the first reads the netlist) and writes its own database and DEF under $(BUILD). The targets stop at the last
 # stage of their step, found by name, and the placed and final layouts are copied to names that do not change.
+# A grade's own stage of the same name replaces the shared one.
 STAGE_SCRIPTS := $(filter-out %_gds.tcl,$(wildcard flow/[0-9]*_*.tcl))
+STAGE_SCRIPTS := $(filter-out $(addprefix flow/,$(notdir $(GRADE_STAGES))),$(STAGE_SCRIPTS)) $(GRADE_STAGES)
 STAGES := $(shell printf '%s\n' $(basename $(notdir $(STAGE_SCRIPTS))) | sort -n)
+stage_script = $(filter %/$(1).tcl,$(STAGE_SCRIPTS))
 last_stage = $(lastword $(filter $(1),$(STAGES)))
 FLOORPLAN_STAGE := $(call last_stage,%_floorplan %_pdn %_scan_swap)
 PLACE_STAGE := $(call last_stage,%_global_place %_scan_stitch %_detail_place)
@@ -102,13 +127,13 @@ CTS_STAGE := $(call last_stage,%_cts)
 ROUTE_STAGE := $(call last_stage,%_route)
 FINAL_STAGE := $(call last_stage,%_final)
 
-LAYOUT_ENV = env BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+LAYOUT_ENV = env $(if $(GRADE_ENV),$(GRADE_ENV) )BUILD=$(BUILD) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CTS_ARGS="$(CTS_ARGS)"
 
 # $(1) script, $(2) the file that it reads, $(3) the files that it writes
 define layout_step
 $(STAMPS)/$(basename $(notdir $(1))): FORCE $(2)
-	$$(call stamp,$(2) $(1) $$(FLOW_SHARED) $$(SDC) $$(SDC_HELPER),$$(LAYOUT_ENV) $$(LAYOUT) $$(LAYOUT_VERSION))
+	$$(call stamp,$(2) $(1) $$(FLOW_SHARED) $$(SDC) $$(SDC_HELPER) $$(GRADE_FILES),$$(LAYOUT_ENV) $$(LAYOUT) $$(LAYOUT_VERSION))
 
 $(3) &: $(STAMPS)/$(basename $(notdir $(1)))
 	mkdir -p $(BUILD)/logs
@@ -117,7 +142,7 @@ endef
 
 previous :=
 $(foreach stage,$(STAGES),\
-	$(eval $(call layout_step,flow/$(stage).tcl,$(if $(previous),$(BUILD)/$(previous).odb,$(SYNTH_NETLIST)),\
+	$(eval $(call layout_step,$(call stage_script,$(stage)),$(if $(previous),$(BUILD)/$(previous).odb,$(SYNTH_NETLIST)),\
 		$(BUILD)/$(stage).odb $(BUILD)/$(stage).def))\
 	$(eval previous := $(stage)))
 
@@ -180,12 +205,12 @@ floorplan-check: $(PLACED_DEF)
 # $(1) name, $(2) netlist
 define equivalence
 $(STAMPS)/$(1): FORCE $(2) $(SYNTH_NETLIST)
-	$$(call stamp,$$(BASE_RTL) $(2) $$(SYNTH_NETLIST) tools/equivalence.yaml tools/drop_ports.py,$$(REFERENCE_WITHOUT_SCAN) $$(EQUIVALENCE_JOB) $$(EQUIVALENCE) $$(EQUIVALENCE_VERSION))
+	$$(call stamp,$$(SYNTH_RTL) $(2) $$(SYNTH_NETLIST) tools/equivalence.yaml tools/drop_ports.py,$$(REFERENCE_WITHOUT_SCAN) $$(EQUIVALENCE_JOB) $$(EQUIVALENCE) $$(EQUIVALENCE_VERSION))
 
 $(BUILD)/$(1)/equivalent: $(STAMPS)/$(1)
 	rm -rf $(BUILD)/$(1)
 	mkdir -p $(BUILD)/$(1)/in
-	$$(REFERENCE_WITHOUT_SCAN) --findings $(BUILD)/$(1)/in/reference.findings -o $(BUILD)/$(1)/in/reference.v $$(BASE_RTL)
+	$$(REFERENCE_WITHOUT_SCAN) --findings $(BUILD)/$(1)/in/reference.findings -o $(BUILD)/$(1)/in/reference.v $$(SYNTH_RTL)
 	$$(WITHOUT_SCAN_OUTPUTS) < $(2) > $(BUILD)/$(1)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(BUILD)/$(1)/in/stages
 	$$(EQUIVALENCE_JOB) > $(BUILD)/$(1)/job.yaml
@@ -215,7 +240,8 @@ sram-gate:
 sram-capture:
 	env SIMULATE="$(SIMULATE)" RTL="$(RTL)" sh scripts/sram_capture.sh $(BUILD)/sram_capture
 
-ci: model-check chain bench sram-gate sram-capture profile-mutants place equivalence early floorplan-check
+ci: model-check chain bench sram-gate sram-capture profile-mutants place equivalence early floorplan-check \
+	netlist-check fast-ci-grade
 
 # The whole sign-off runs the model checks and the turnaround test, rebuilds release 1.2's two base layouts from the
 # sources and checks them against release 1.2's, applies release 1.2.1's metal-only ECO to each, and runs the command,
@@ -223,15 +249,33 @@ ci: model-check chain bench sram-gate sram-capture profile-mutants place equival
 # step failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := model-check chain profile-mutants base-check signoff-release own-checks signoff-eco own-checks-eco \
+SIGNOFF_STEPS ?= model-check chain profile-mutants base-check signoff-release own-checks signoff-eco own-checks-eco \
 	views-base views views-eco views-compare
-.PHONY: signoff-release own-checks-eco
-signoff:
+.PHONY: signoff-release own-checks-eco signoff-steps
+signoff-steps:
 	failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Both grades are signed off side by side, each by a make of its own over its own build folders, once the released
+# kit that both read is made. The grade's log follows the 1,105.92 MHz grade's, and the comparison of the grades'
+# abstracts, which needs both, comes last.
+ifeq ($(GRADE),)
+signoff:
+	$(MAKE) --no-print-directory kit-release
+	mkdir -p build
+	$(MAKE) --no-print-directory -j1 fast-signoff-steps > build/$(TOP)_fast.signoff.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory -j1 signoff-steps; base=$$?; \
+	wait $$fast; grade=$$?; \
+	cat build/$(TOP)_fast.signoff.log; \
+	$(MAKE) --no-print-directory fast-views-grade-compare; compare=$$?; \
+	if [ $$base -ne 0 ] || [ $$grade -ne 0 ] || [ $$compare -ne 0 ]; then \
+		echo "make signoff: failed: 1,105.92 MHz grade $$base, 1,228.8 MHz grade $$grade, abstracts $$compare"; exit 1; \
+	fi; \
+	echo "make signoff: both grades passed every step"
+endif
 
 signoff-release: $(RELEASE_GDS) $(RELEASE_DEF) $(RELEASE_SYNTH) $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -299,8 +343,8 @@ spares-check$(1): $(4) $(2)/$(3).v
 		$$(addprefix --lef ,$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LEFS))) | tee $(2)/reports/spares_check.rpt
 
 own-checks$(1):
-	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) eco-cells$(1) \
-		spares-check$(1) $(8); do \
+	failed=0; for check in scan-shift$(1) reset-x$(1) targets-check$(1) crossing-paths$(1) sram-clocks$(1) spares-check$(1) \
+		$(8); do \
 		$$(MAKE) --no-print-directory $$$$check || failed=1; \
 	done; \
 	exit $$$$failed
@@ -310,42 +354,46 @@ endef
 # A later release keeps release 1.0's outline, macros, pins and power grid, so that the chip top needs no change.
 # REFERENCE is the build folder of release 1.0, made from its own commit with make views; the final DEFs, the pin
 # orders and the LEF abstracts must be equal.
+# A grade is compared with its own final layout and views.
 REFERENCE ?=
-compare-release: $(RELEASE_DEF) views
+COMPARED_DEF := $(if $(GRADE),$(FINAL_DEF),$(RELEASE_DEF))
+COMPARED_BUILD := $(if $(GRADE),$(BUILD),$(RELEASE_BUILD))
+compare-release: $(COMPARED_DEF) $(if $(GRADE),views-base,views)
 	test -n "$(REFERENCE)" || { echo "compare-release: REFERENCE is not set"; exit 1; }
-	python3 scripts/check_eco.py $(REFERENCE)/final.def $(RELEASE_DEF)
-	python3 scripts/pin_order.py $(REFERENCE)/final.def --compare $(RELEASE_DEF)
-	cmp $(REFERENCE)/views/$(TOP).pins.csv $(RELEASE_BUILD)/views/$(TOP).pins.csv
-	cmp $(REFERENCE)/views/$(TOP).lef $(RELEASE_BUILD)/views/$(TOP).lef
+	python3 scripts/check_eco.py $(REFERENCE)/final.def $(COMPARED_DEF)
+	python3 scripts/pin_order.py $(REFERENCE)/final.def --compare $(COMPARED_DEF)
+	cmp $(REFERENCE)/views/$(TOP).pins.csv $(COMPARED_BUILD)/views/$(TOP).pins.csv
+	cmp $(REFERENCE)/views/$(TOP).lef $(COMPARED_BUILD)/views/$(TOP).lef
 	echo "compare-release: the layout, pin order and LEF equal those of $(REFERENCE)"
 
 # kit-update eco
 # The late kit release is applied to a copy of the kit outside the repository, and the eco runs on a copy of the
 # frozen final database, so the frozen flow above stays as it is and still builds its own database. The copy holds
 # the frozen DEF and synthesized netlist too, as the start and reference of the eco's sign-off.
-KIT_ECO ?= build/kit_eco
 ECO_BUILD ?= build/$(TOP)_eco
 FROZEN_ODB ?= $(call stage_or_missing,$(FINAL_STAGE),final,odb)
 FROZEN_DEF ?= $(FINAL_DEF)
 FROZEN_SYNTH ?= $(SYNTH_NETLIST)
 ECO_STAMPS := $(ECO_BUILD)/stamps
-BANNED_CELLS := $(KIT_ECO)/banned_cells.txt
 ECO_FROZEN := $(ECO_BUILD)/frozen.odb $(ECO_BUILD)/frozen.def $(ECO_BUILD)/synth.v
 ECO_DEF := $(ECO_BUILD)/1_kit_eco.def
 ECO_GDS := $(ECO_BUILD)/$(TOP).gds
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-KIT_FILES = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*.lib*) $(PLATFORM_DIR)/setRC.tcl \
-	$(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef))
+KIT_FILES = $(sort $(wildcard $(STOCK_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*.lib*) $(STOCK_PLATFORM_DIR)/setRC.tcl \
+	$(STOCK_PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(STOCK_PLATFORM_DIR)/lef/asap7_tech_*.lef))
 ECO_ENV = env BUILD=$(ECO_BUILD) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc THREADS=$(THREADS) \
 	PLATFORM_DIR=$(KIT_ECO)
 
 kit-release: $(BANNED_CELLS)
 
+# A grade reads the released kit as it stands, so that no second make rewrites it while the first reads it.
+ifeq ($(GRADE),)
 $(ECO_STAMPS)/kit_release: FORCE
-	$(call stamp,scripts/kit_release.py $(KIT_FILES),--kit $(PLATFORM_DIR) --out $(KIT_ECO))
+	$(call stamp,scripts/kit_release.py $(KIT_FILES),--kit $(STOCK_PLATFORM_DIR) --out $(KIT_ECO))
 
 $(BANNED_CELLS): $(ECO_STAMPS)/kit_release
-	python3 scripts/kit_release.py --kit $(PLATFORM_DIR) --out $(KIT_ECO) --jobs $(THREADS)
+	python3 scripts/kit_release.py --kit $(STOCK_PLATFORM_DIR) --out $(KIT_ECO) --jobs $(THREADS)
+endif
 
 $(ECO_STAMPS)/frozen: FORCE $(FROZEN_ODB) $(FROZEN_DEF) $(FROZEN_SYNTH)
 	$(call stamp,$(FROZEN_ODB) $(FROZEN_DEF) $(FROZEN_SYNTH),)
@@ -422,13 +470,13 @@ metal-eco$(1): $(2)/$(TOP).gds
 
 metal-check$(1): $(4) $(2)/3_metal_eco.def
 	mkdir -p $(2)/reports
-	python3 scripts/check_metal_eco.py --expect-connections $$(RELEASE_ECO)/connections.txt $(4) \
+	python3 scripts/check_metal_eco.py $$(METAL_CHECK_ARGS) $(4) \
 		$(2)/3_metal_eco.def | tee $(2)/reports/check_metal_eco.rpt
 
 mask-list$(1): $(5) $(2)/$(TOP).gds
 	mkdir -p $(2)/reports
 	$$(KLAYOUT_PYTHON) scripts/mask_list.py $(5) $(2)/$(TOP).gds --top $$(TOP) --platform $(6) \
-		--threads $$(THREADS) --out $(2)/reports/mask_list.rpt
+		--threads $$(THREADS) --out $(2)/reports/mask_list.rpt $$(MASK_LIST_ARGS)
 
 # The sign-off's DRC windows, cut evenly over the die, that hold a wire of a rerouted net, for the DRC draws.
 rerouted-windows$(1): $(4) $(2)/3_metal_eco.def
@@ -438,7 +486,9 @@ rerouted-windows$(1): $(4) $(2)/3_metal_eco.def
 endef
 
 $(eval $(call metal_eco,,$(RELEASE_BUILD),$(FROZEN_ODB),$(FINAL_DEF),$(GDS),$(PLATFORM_DIR)))
+ifeq ($(GRADE),)
 $(eval $(call metal_eco,-eco,$(RELEASE_ECO_BUILD),$(ECO_BUILD)/1_kit_eco.odb,$(ECO_DEF),$(ECO_GDS),$(KIT_ECO)))
+endif
 
 RELEASE_ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff-eco: $(RELEASE_ECO_GDS) $(RELEASE_ECO_DEF) $(RELEASE_SYNTH) $(ECO_DEF)
@@ -468,15 +518,21 @@ metal-check-selftest: $(FINAL_DEF)
 mask-list-selftest: $(GDS)
 	env KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" sh scripts/mask_list_selftest.sh $(GDS) $(RELEASE_BUILD)/mask_selftest
 
+ifeq ($(GRADE),)
 $(eval $(call own_checks,,$(RELEASE_BUILD),3_metal_eco,$(RELEASE_DEF),$(PLATFORM_DIR),$(RELEASE_SYNTH),build/signoff/$(TOP),\
-	metal-check mask-list spares-selftest metal-check-selftest mask-list-selftest))
+	eco-cells metal-check mask-list spares-selftest metal-check-selftest mask-list-selftest))
 $(eval $(call own_checks,-eco,$(RELEASE_ECO_BUILD),3_metal_eco,$(RELEASE_ECO_DEF),$(KIT_ECO),$(RELEASE_SYNTH),build/signoff/$(TOP)_eco,\
-	metal-check-eco mask-list-eco check-eco))
+	eco-cells-eco metal-check-eco mask-list-eco check-eco))
+else
+$(eval $(call own_checks,,$(BUILD),$(FINAL_STAGE),$(FINAL_DEF),$(PLATFORM_DIR),$(SYNTH_NETLIST),build/signoff/$(TOP)_$(GRADE),\
+	floorplan-check metal-check mask-list))
+endif
 
 # Each mutant of the PROFILE register in the top-level bench, in four states and from a random start.
 .PHONY: profile-mutants
 profile-mutants:
-	env SIMULATE="$(SIMULATE)" RANDOM_START="$(RANDOM_START)" sh scripts/profile_mutants.sh $(BUILD)/profile_mutants
+	env SIMULATE="$(SIMULATE)" RANDOM_START="$(RANDOM_START)" $(PROFILE_MUTANTS_ENV) sh scripts/profile_mutants.sh \
+		$(BUILD)/profile_mutants
 
 # model and long tests
 model-check:
@@ -492,5 +548,34 @@ clean:
 
 # hand-off views
 include flow/views.mk
+
+# the 1,228.8 MHz grade
+ifeq ($(GRADE),)
+# Each target of the grade runs in a make of its own with GRADE=fast, once the released kit is made.
+fast-%: $(BANNED_CELLS)
+	$(MAKE) --no-print-directory GRADE=fast $*
+
+# The grade is built beside release 1.2.1, whose two netlists must not move: release 1.2's base and rtl/.
+.PHONY: netlist-check
+netlist-check: $(SYNTH_NETLIST) $(RELEASE_SYNTH)
+	sh scripts/check_netlists.sh $(RELEASE_ECO)/netlists.sha256 release_1_2_base=$(SYNTH_NETLIST) \
+		release_1_2_1_rtl=$(RELEASE_SYNTH)
+else
+.PHONY: signoff-grade bench-ci ci-grade views-grade-compare
+signoff-grade: $(GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# In CI the grade's lock, design and bench checks run, its flow through placement, and its early check.
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_bench_ci
+
+ci-grade: bench-ci place early floorplan-check
+
+# The grade's abstract and pin order are release 1.2's, so that the chip top takes either grade in one place.
+views-grade-compare: views-base
+	cmp build/$(TOP)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef
+	cmp build/$(TOP)/views/$(TOP).pins.csv $(BUILD)/views/$(TOP).pins.csv
+	echo "views-grade-compare: the grade has release 1.2's LEF abstract and pin order"
+endif
 
 FORCE:

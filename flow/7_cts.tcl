@@ -236,6 +236,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_on_wires -placement
 repair_timing -setup
 rebalance $branches
 report_hold_ends 7_cts $cts(hold_margin)

@@ -19,6 +19,7 @@ global_route -verbose -congestion_report_file $build_dir/reports/8_route.congest
 # them, so the update accepts that.
 global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
+read_constraints_on_wires -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
 set shift_loaded [read_shift_mode]

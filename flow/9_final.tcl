@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-read_stage 8_route
+# A grade may put a routing stage of its own before this one.
+set route_stage 8_route
+if {[info exists route(final_after)]} {
+    set route_stage $route(final_after)
+}
+read_stage $route_stage
 set_propagated_clock [all_clocks]
 
 filler_placement $route(filler)
@@ -17,6 +22,11 @@ write_stage 9_final
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_final.spef
+# A grade may read the constraints after the parasitics as well, so that each port budget's reference register is
+# chosen on wired timing.
+if {[info exists route(sdc_after_parasitics)] && $route(sdc_after_parasitics)} {
+    read_spef $build_dir/9_final.spef
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $build_dir/9_final.spef

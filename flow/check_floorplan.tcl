@@ -152,6 +152,10 @@ verdict [expr {abs($start - $floorplan(utilization)) <= $floorplan(utilization_t
     [format "%.2f%% (netlist with scan flops %.1f um2 over %.1f um2), target %.0f%% within %.0f points" \
         [expr {100.0 * $start}] $netlist_area $free_area [expr {100.0 * $floorplan(utilization)}] \
         [expr {100.0 * $floorplan(utilization_tolerance)}]]
+if {[info exists floorplan(reference_utilization)]} {
+    puts [format "utilization against release 1.2's %.2f%%: %+.2f points" [expr {100.0 * $floorplan(reference_utilization)}] \
+        [expr {100.0 * ($start - $floorplan(reference_utilization))}]]
+}
 
 # channels
 set cells {}

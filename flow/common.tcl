@@ -42,6 +42,17 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
+# A grade may read the constraints again once the wires are estimated, so that each port budget's reference register
+# is chosen on wired timing, and then estimate the wires once more, since the constraints set the port loads.
+proc read_constraints_on_wires {parasitics} {
+    if {![info exists ::route(sdc_after_parasitics)] || !$::route(sdc_after_parasitics)} {
+        return
+    }
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $parasitics
+}
+
 proc read_stage {stage} {
     read_libraries
     read_db $::build_dir/$stage.odb

@@ -183,3 +183,8 @@ set spares(row_width) 2.7
 set spares(clearance) 1.0
 # the revision cells: one tie-high and one tie-low cell for each bit of the ID register's revision field
 set spares(revision_pattern) {u_revision/rev_bit\[([0-9]+)\]/u_(high|low)$}
+
+# a speed grade's own settings, read last
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

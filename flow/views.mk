@@ -10,7 +10,7 @@ define hand_off_views
 $(1)_DIR := $(2)/views
 $(1)_FILES := $$(addprefix $$($(1)_DIR)/$(TOP),$(VIEWS_LAYOUT) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) \
 	$(foreach corner,$(VIEWS_SHIFT_CORNERS),_shift_$(corner).lib))
-$(1)_ENV = env BUILD=$(2) PLATFORM_DIR=$(4) THREADS=$$(THREADS) SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+$(1)_ENV = env $$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) PLATFORM_DIR=$(4) THREADS=$$(THREADS) SDC=$$(FUNC_SDC) SHIFT_SDC=$$(SHIFT_SDC) \
 	STAGE=$(3) VIEWS=$$($(1)_DIR)
 
 # views and timing models

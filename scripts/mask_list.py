@@ -25,7 +25,8 @@ wiring and no transistor. A standard cell moved, flipped or swapped for another 
 fin, gate, active, select, LISD or threshold shapes as well, and fails on those. This block routes signals from
 M2 up, so an M1 or V0 difference here comes from a cell view or the power rails and is pointed out.
 
-The comparison fails when a layer other than metal and via differs, when nothing differs at all, when a file
+The comparison fails when a layer other than metal and via differs, when nothing differs at all (unless the patch
+is declared empty), when a file
 can't be read or the top cells differ in name, or when the database units differ."""
 
 METAL = re.compile(r"M[1-9]")
@@ -142,6 +143,8 @@ def main():
                         help="ASAP7 platform folder with the layer map (default: $PLATFORM_DIR or the ORFS kit)")
     parser.add_argument("--tile", type=float, default=20.0, help="tile size in um (default 20)")
     parser.add_argument("--threads", type=int, default=4, help="threads of the XOR (default 4)")
+    parser.add_argument("--empty-patch", action="store_true",
+                        help="the ECO's patch is empty, so that no change at all passes too")
     args = parser.parse_args()
 
     lines = []
@@ -232,6 +235,9 @@ def main():
     if failing:
         say(f"mask list: FAIL (layers other than metal and via differ: {', '.join(failing)})")
         return finish(1)
+    if not changed and args.empty_patch:
+        say("mask list: PASS (nothing differs, as an empty patch asks)")
+        return finish(0)
     if not changed:
         say("mask list: FAIL (nothing differs; an ECO that changes no mask is the wrong input)")
         return finish(1)
