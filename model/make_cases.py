@@ -711,6 +711,48 @@ def overlap():
     return case
 
 
+def dmrs_sizes_fast():
+    # The bench takes twelve runs at most, so at 1,228.8 MHz this case runs in place of dmrs_sizes and repeats it
+    # whole before its own episode.
+    case = dmrs_sizes()
+    case.name = 'dmrs_sizes_fast'
+
+    # set 1 filled again
+    case.descriptor(5, model.DMRS, 3, 30, cs=2, span=12)
+    case.descriptor(5, model.DMRS, 2, 80, cs=7, span=6)
+    case.symbol(5, model.DMRS)
+    case.drain()
+    case.read(model.REG_SYMBOLS)
+    for entry, antenna, tap in ((0, 3, 2), (1, 5, 4)):
+        case.read_profile(entry, antenna, tap)
+
+    # a second core reset, and the end of the next symbol at a clk_core period of 0.813802 ns
+    case.reset()
+    case.read(model.REG_ID)
+    case.read(model.REG_SYMBOLS)
+    for entry, antenna, tap in ((0, 3, 2), (1, 5, 4)):
+        case.read_profile_empty(entry, antenna, tap)
+    stale = model.pack_re(case.block.profile_memory[(1, 0, 3)][2])
+    case.cell(310, 3)
+    case.descriptor(7, model.DMRS, 4, 40, cs=3, span=4)
+    case.descriptor(7, model.DMRS, 1, 90, cs=9, span=12)
+    # The wait and the delay put one PROFILE access in the symbol's last cycle at 0.813802 ns, where a read served by
+    # the profile would take set 1 and the stale taps of slot 5.  With a wait of 2, delays of 75 to 79 hit that cycle.
+    # At 0.904224 ns this access misses it and the one of the episode before hits it, so the mutant set_early of
+    # scripts/profile_mutants.sh fails here at both periods.
+    case.wait(2)
+    case.symbol(7, model.DMRS)
+    case.sweep(0, 3, 2, delay=77)
+    fresh, _ = case.block.read(model.REG_PROFILE + 8 * 3 + 2)
+    if fresh == stale:
+        raise model.CaseError('set 1 holds the taps of the swept symbol, so an early read would pass')
+    case.drain()
+    for entry, antenna, tap in ((0, 3, 2), (1, 5, 4), (0, 7, 0)):
+        case.read_profile(entry, antenna, tap)
+    case.read(model.REG_SYMBOLS)
+    return case
+
+
 def chain():
     case = Case('chain', 18)
     case.cell(151, 7, group_hopping=True)
@@ -745,7 +787,7 @@ def chain():
     return case
 
 
-SIGNOFF = (workload, dmrs_sizes, srs, hopping, collisions, overlap, passthrough)
+SIGNOFF = (workload, dmrs_sizes, srs, hopping, collisions, overlap, passthrough, dmrs_sizes_fast)
 EXTRA = (chain,)
 
 

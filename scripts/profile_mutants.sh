@@ -7,6 +7,11 @@ cd "$root"
 
 test -n "${SIMULATE:-}" || { echo "profile mutants: SIMULATE is not set"; exit 1; }
 test -n "${RANDOM_START:-}" || { echo "profile mutants: RANDOM_START is not set"; exit 1; }
+# A speed grade gives its clk_core period, which every run then takes, and the case that puts a PROFILE access in the
+# symbol's last cycle at that period.
+period=${PERIOD_NS:+"+period_ns=$PERIOD_NS"}
+edge=${EDGE_CASE:-dmrs_sizes}
+test -d "tests/cases/$edge" || { echo "profile mutants: no case $edge"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -39,8 +44,8 @@ mutate reset_lost -z -e "s/    if (logic_reset)\n        profile_filled <= 1'b0;
 mutate never_set -z -e "s/else if (symbol_end)\n        profile_filled <= 1'b1;/else if (1'b0)\n        profile_filled <= 1'b1;/"
 mutate set_by_access -z -e "s/else if (symbol_end)\n        profile_filled <= 1'b1;/else if (core_access)\n        profile_filled <= 1'b1;/"
 mutate set_by_first_beat -z -e "s/else if (symbol_end)\n        profile_filled <= 1'b1;/else if (symbol_start)\n        profile_filled <= 1'b1;/"
-# The second sweep of dmrs_sizes has one PROFILE access in the symbol's last cycle, and set_early shows only there.
-# When it survives, the case's timing has moved that access.
+# The edge case has one PROFILE access in the symbol's last cycle, and set_early shows only there.  When it survives,
+# the case's timing has moved that access.
 mutate set_early -e "s/$access/wire profile_access = profile_hit \& (profile_filled | symbol_end);/"
 mutate and_removed -e "s/$access/wire profile_access = profile_hit;/"
 
@@ -52,14 +57,14 @@ run() {
     design=$1
     start=$2
     shift 2
-    name="$start $(echo "$*" | tr -d +)"
+    name="$start $(echo "$*" $period | tr -d +)"
     log="$out/$design.$(echo "$name" | tr ' =' '_-').log"
     options=""
     if [ "$start" = random ]; then
         options=$(echo "$RANDOM_START" | sed "s/@SEED@/1/g")
     fi
     status=0
-    timeout 600 $SIMULATE $options -f "$out/$design.f" tb/dibba_rsc_tb.sv --top dibba_rsc_tb "$@" > "$log" 2>&1 \
+    timeout 600 $SIMULATE $options -f "$out/$design.f" tb/dibba_rsc_tb.sv --top dibba_rsc_tb "$@" $period > "$log" 2>&1 \
         || status=$?
     if [ $status -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" = "BENCH PASS" ]; then
         result=pass
@@ -93,16 +98,21 @@ verdict() {
 }
 
 # The srs case sweeps PROFILE across its first symbol's end.  The dmrs_sizes case sweeps it twice, the second time
-# with one access in the symbol's last cycle, and reads it after a core reset, where set 1 still holds taps.  The
-# core reset run reads it after a reset in mid-traffic and repeats a read that waited on windowing.
-verdict good pass "four +test=srs" "four +test=dmrs_sizes" "random +test=dmrs_sizes" "four +test=passthrough +reset=core"
+# with one access in the symbol's last cycle at 0.904224 ns, and reads it after a core reset, where set 1 still holds
+# taps.  The core reset run reads it after a reset in mid-traffic and repeats a read that waited on windowing.
+if [ "$edge" = dmrs_sizes ]; then
+    verdict good pass "four +test=srs" "four +test=dmrs_sizes" "random +test=dmrs_sizes" "four +test=passthrough +reset=core"
+else
+    verdict good pass "four +test=srs" "four +test=dmrs_sizes" "random +test=dmrs_sizes" "four +test=passthrough +reset=core" \
+        "four +test=$edge" "random +test=$edge"
+fi
 verdict stuck_low fail "four +test=srs" "four +test=dmrs_sizes" "random +test=dmrs_sizes"
 verdict stuck_high fail "four +test=dmrs_sizes" "random +test=dmrs_sizes"
 verdict reset_lost fail "four +test=dmrs_sizes" "random +test=dmrs_sizes" "four +test=passthrough +reset=core"
 verdict never_set fail "four +test=srs" "four +test=dmrs_sizes" "random +test=dmrs_sizes"
 verdict set_by_access fail "four +test=dmrs_sizes" "random +test=dmrs_sizes"
 verdict set_by_first_beat fail "four +test=srs" "four +test=dmrs_sizes" "random +test=dmrs_sizes"
-verdict set_early fail "four +test=dmrs_sizes" "random +test=dmrs_sizes"
+verdict set_early fail "four +test=$edge" "random +test=$edge"
 verdict and_removed fail "four +test=dmrs_sizes" "random +test=dmrs_sizes"
 
 if [ $failed -ne 0 ]; then
