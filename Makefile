@@ -175,9 +175,10 @@ route: $(call stage_or_missing,$(ROUTE_STAGE),route,odb)
 final: $(FINAL_DEF)
 gds: $(if $(GDS_SCRIPT),$(GDS),missing-gds)
 
-# The picture of the routed layout in doc/ is drawn from the final DEF.
+# The picture of the routed layout in doc/ is drawn from the final DEF, a grade's under its own name.
 picture: $(FINAL_DEF)
-	env DEF=$(FINAL_DEF) PNG=doc/layout.png $(PICTURE) flow/picture.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) PNG=doc/layout$(if $(GRADE),_$(GRADE)).png $(PICTURE) \
+		flow/picture.tcl
 
 # The spare groups, highlighted over the final layout.
 picture-spares: $(FINAL_DEF)

@@ -35,6 +35,9 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 15   1.2, trial metal-only ECO   final            +23.9      0            +0.9        --        0          12,111.3
 17   1.2.1 on the own layout     metal-only ECO   +23.9      0            +1.7        --        0          12,111.3
 17   1.2.1 on the kit-update     metal-only ECO   +18.6      0            +4.4        --        0          12,305.1
+20   grade: first layout         final            -18.5      -142.0       +8.8        3         0          12,361.0
+21   grade: SDC read on wires    final            +10.6      0            +9.7        3         0          12,329.7
+21   grade, sign-off             final            +16.0      0            +8.9        3         0          12,336.3
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
@@ -68,7 +71,11 @@ release 1.2, its masks, its whole sign-off against release 1.2, the DRC
 draws over the rerouted windows and the review of release 1.2, and record
 18 the release run of 1.2.1 from a clean checkout.  The rows of record 17
 give the sign-off's figures of the ECO'd layouts, which have no global
-route of their own.
+route of their own.  Records 19 to 21 belong to the 1,228.8 MHz grade:
+record 19 its synthesis against release 1.2.1's, record 20 its first
+layout, whose port paths missed setup after extraction, and record 21 the
+layout with the constraints read on the wires and its whole sign-off, whose
+figures the last row gives.
 ``signoff.csv`` holds the main figures of
 the whole runs of both configurations, which the sign-off's record check
 compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts

@@ -17,7 +17,8 @@ SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
 SYNTH_RTL := $(RTL)
 GRADE_SETTINGS := flow/fast/settings.tcl
 # The released kit is made by the 1,105.92 MHz grade's rules, before the grade is built, and read here as it stands.
-GRADE_SYNTH_FILES := flow/fast/grade.mk $(BANNED_CELLS)
+# What this file sets for the stages shows in their command lines, which their stamps hold.
+GRADE_SYNTH_FILES := $(BANNED_CELLS)
 GRADE_FILES := $(GRADE_SYNTH_FILES) $(GRADE_SETTINGS)
 GRADE_STAGES := $(wildcard flow/fast/[0-9]*_*.tcl)
 SYNTH_ENV := KIT_DIR=$(KIT_ECO) SYNTH_SDC=$(FUNC_SDC) BANNED_CELLS=$(BANNED_CELLS)
