@@ -25,6 +25,7 @@ GRADE_SYNTH_FILES :=
 GRADE_STAGES :=
 MASK_LIST_ARGS :=
 PROFILE_MUTANTS_ENV :=
+SPARES_PATCH_ARGS = --patch $(RELEASE_ECO)/patch.txt
 METAL_CHECK_ARGS = --expect-connections $(RELEASE_ECO)/connections.txt
 # the stock kit, from which a kit release is made
 STOCK_PLATFORM_DIR := $(PLATFORM_DIR)
@@ -305,13 +306,13 @@ reset-x$(1): $(2)/$(3).v
 
 targets-check$(1): $(4) $(6)
 	mkdir -p $(2)/logs
-	python3 scripts/check_targets.py $(4) env BUILD=$(2) NETLIST=$(6) PLATFORM_DIR=$(5) THREADS=$$(THREADS) \
+	python3 scripts/check_targets.py $(4) env $$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) NETLIST=$(6) PLATFORM_DIR=$(5) THREADS=$$(THREADS) \
 		PLACED=$(4) $$(LAYOUT) -log $(2)/logs/check_targets.log flow/check_floorplan.tcl
 
 # The crossing report is the sign-off's, so this check follows a whole run.
 crossing-paths$(1): $(2)/$(3).odb
 	mkdir -p $(2)/logs $(2)/reports
-	env BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=constraints/func.sdc STAGE=$(3) \
+	env $$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=$$(FUNC_SDC) STAGE=$(3) \
 		CROSSINGS=$(7)/crossings/crossings.tsv REPORT=$(2)/reports/crossing_paths.rpt \
 		$$(LAYOUT) -log $(2)/logs/crossing_paths.log flow/check_crossing_paths.tcl
 
@@ -320,7 +321,8 @@ sram-clocks$(1): $(2)/$(3).odb
 	mkdir -p $(2)/logs $(2)/reports
 	for corner in slow typical fast; do \
 		tag=$$$$(echo $$$$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/'); \
-		env BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=constraints/func.sdc STAGE=$(3) CORNER=$$$$corner \
+		env $$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=$$(FUNC_SDC) STAGE=$(3) \
+			CORNER=$$$$corner \
 			SPEF=$(7)/parasitics/$$$$tag.spef REPORT=$(2)/reports/sram_clocks_$$$$tag.rpt \
 			$$(LAYOUT) -log $(2)/logs/sram_clocks_$$$$tag.log flow/report_sram_clocks.tcl || exit 1; \
 	done
@@ -330,7 +332,8 @@ eco-cells$(1): $(2)/$(3).odb
 	mkdir -p $(2)/logs $(2)/reports
 	for corner in slow typical fast; do \
 		tag=$$$$(echo $$$$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/'); \
-		env BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=constraints/func.sdc STAGE=$(3) CORNER=$$$$corner \
+		env $$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=$$(FUNC_SDC) STAGE=$(3) \
+			CORNER=$$$$corner \
 			SPEF=$(7)/parasitics/$$$$tag.spef PATCH=$$(RELEASE_ECO)/patch.txt REPORT=$(2)/reports/eco_cells_$$$$tag.rpt \
 			$$(LAYOUT) -log $(2)/logs/eco_cells_$$$$tag.log flow/report_eco_cells.tcl || exit 1; \
 	done
@@ -340,7 +343,7 @@ eco-cells$(1): $(2)/$(3).odb
 spares-check$(1): $(4) $(2)/$(3).v
 	mkdir -p $(2)/reports
 	python3 scripts/check_spares.py --def $(4) --netlist $(2)/$(3).v --settings flow/settings.tcl \
-		--patch $$(RELEASE_ECO)/patch.txt --revision $$(RELEASE_REVISION) \
+		$$(SPARES_PATCH_ARGS) --revision $$(RELEASE_REVISION) \
 		$$(addprefix --lef ,$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LEFS))) | tee $(2)/reports/spares_check.rpt
 
 own-checks$(1):
@@ -449,12 +452,12 @@ $(RELEASE_SYNTH): $(RELEASE_BUILD)/stamps/synth
 define metal_eco
 $(2)/stamps/3_metal_eco: FORCE $(3)
 	$$(call stamp,$(3) $$(RELEASE_ECO)/patch.txt eco/3_metal_eco.tcl $$(FLOW_SHARED) $$(SDC) $$(SDC_HELPER),\
-		BUILD=$(2) START=$(3) PLATFORM_DIR=$(6) THREADS=$$(THREADS) $$(LAYOUT) $$(LAYOUT_VERSION))
+		$$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) START=$(3) PLATFORM_DIR=$(6) THREADS=$$(THREADS) $$(LAYOUT) $$(LAYOUT_VERSION))
 
 $(2)/3_metal_eco.odb $(2)/3_metal_eco.def $(2)/3_metal_eco.v &: $(2)/stamps/3_metal_eco
 	mkdir -p $(2)/logs $(2)/reports
-	env BUILD=$(2) START=$(3) PATCH=$$(RELEASE_ECO)/patch.txt SDC=constraints/func.sdc \
-		SHIFT_SDC=constraints/shift.sdc THREADS=$$(THREADS) PLATFORM_DIR=$(6) \
+	env $$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) START=$(3) PATCH=$$(RELEASE_ECO)/patch.txt SDC=$$(FUNC_SDC) \
+		SHIFT_SDC=$$(SHIFT_SDC) THREADS=$$(THREADS) PLATFORM_DIR=$(6) \
 		$$(LAYOUT) -log $(2)/logs/3_metal_eco.log eco/3_metal_eco.tcl
 
 $(2)/stamps/gds: FORCE $(2)/3_metal_eco.def
@@ -571,6 +574,17 @@ bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_bench_ci
 
 ci-grade: bench-ci place early floorplan-check
+
+# The plan's path groups on a routed layout and its parasitics at SS, at the grade's period, before and after threshold
+# swaps and sizing: by default release 1.2.1's kit-update layout as its sign-off extracted it.
+PLAN_DEF ?= build/signoff/$(TOP)_eco/layout/final.def
+PLAN_SPEF ?= build/signoff/$(TOP)_eco/parasitics/SS.spef
+PLAN_OUT ?= $(BUILD)/plan_paths
+.PHONY: plan-paths
+plan-paths:
+	mkdir -p $(PLAN_OUT)
+	env $(GRADE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PLAN_OUT) DEF=$(PLAN_DEF) SPEF=$(PLAN_SPEF) \
+		SDC=$(FUNC_SDC) $(LAYOUT) -log $(PLAN_OUT)/plan_paths.log flow/fast/plan_paths.tcl
 
 # The grade's abstract and pin order are release 1.2's, so that the chip top takes either grade in one place.
 views-grade-compare: views-base

@@ -843,6 +843,295 @@ with the logic reset asserted.  The four-state reset simulation sees that
 through the PROFILE read before the first symbol in its passthrough case,
 which must return 0.
 
+Speed grade 1,228.8 MHz
+-----------------------
+
+A second speed grade runs ``clk_core`` at 1,228.8 MHz (40 x 30.72 Msps), a
+period of 813.802 ps, from the RTL of release 1.2.1.  It is a new base on
+the released kit, with its own netlist, placement, tree, routing and masks.
+Its limits are ``signoff/dibba_rsc_fast.limits.toml``, its constraints
+``constraints/fast/func.sdc`` and ``shift.sdc``, and its settings
+``flow/fast/settings.tcl``, which are read after the shared ones and change
+only what the grade needs.
+
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.0's outline, macro places and orientations, tap
+cells, pins, pin order and whole power grid, so that the chip top takes
+either grade in one place, and no part of the floorplan may move.  The die,
+the macro columns and the channel widths are those of the Floorplan
+section.  The LEF abstract and the pin order must equal release 1.2's.
+
+==============  ==========  ===========================================
+clock           period      use
+==============  ==========  ===========================================
+``clk_core``    813.802 ps  all processing, both streams, descriptors
+``clk_reg``     4.0 ns      register port, asynchronous to ``clk_core``
+==============  ==========  ===========================================
+
+In ``shift`` both clocks run at 10 ns from one tester clock.  The clock
+uncertainty is 30 ps for setup and 8 ps for hold, on both clocks in both
+modes.  Cells and nets carry a derate of 5% early and late, and the SRAMs,
+whose timing view is typical only, 10% on their own delays.  Figures of
+paths through the SRAMs are therefore estimates.  The port budgets keep
+their absolute values, because the neighbour's side of a port path is a
+register and a wire that a faster clock does not shorten.  The block's
+share of each ``clk_core`` port path shrinks by the 90.4 ps that the period
+loses.
+
+=====================  ===============  ======================  =====================
+ports                  external delay   inside, 904.2 ps grade  inside, this grade
+=====================  ===============  ======================  =====================
+``in_*``, ``out_*``    360 ps           514.2 ps                423.8 ps
+``desc_*``             450 ps           424.2 ps                333.8 ps
+``reg_*``              1,800 ps         2,170 ps                2,170 ps
+crossings, resets      set_max_delay    904.2 ps                813.8 ps
+=====================  ===============  ======================  =====================
+
+Path groups at 813.8 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/fast/plan_paths.tcl`` reads a routed layout with its parasitics at
+SS and the grade's functional constraints, and reports for each path group
+its worst setup slack and the number of ends that fail.  It then moves the
+cells of every failing path to their LVT twins, round after round until a
+round moves none, then to their SLVT twins in the same way, and last sizes
+single cells up where the path's end gains at least 0.5 ps.  A twin has the
+same footprint, so the swaps cost no area.  The x1 SLVT flops, which the
+released kit bans, stop at LVT.  Sizing ignores the room in the rows.
+``make fast-plan-paths`` runs it on release 1.2.1's kit-update layout as
+its sign-off extracted it, and ``PLAN_DEF`` and ``PLAN_SPEF`` name another
+layout, such as the grade's final DEF and SPEF.
+
+It stops when the parasitics do not fit the layout.  The table
+gives the groups of release 1.2.1's kit-update layout that miss 813.8 ps,
+in ps with the number of failing ends.  The first column is the sign-off of
+that layout at 904.2 ps less 90.4 ps, the next four are plan_paths on the
+same layout, and the last is plan_paths on the grade's second layout
+(run 21), before any swap.
+
+================================  ============  ============  ============  ============  ============  =========
+group                             sign-off      plan_paths    LVT           and SLVT      and sizing    grade
+================================  ============  ============  ============  ============  ============  =========
+regenerator phase recursion       -70.6 (119)   -71.4 (121)   -67.3 (63)    -67.5 (28)    -55.1 (18)    +31.0
+regenerator ramp                  -33.6 (11)    -33.8 (11)    +14.1         +14.1         +14.1         +47.7
+regenerator setup divider         -11.5 (5)     -11.6 (7)     +3.3          +3.3          +3.3          +93.0
+lane twiddle and operands         -49.2 (59)    -55.4 (66)    -36.9 (18)    -34.8 (10)    -36.6 (7)     +63.0
+lane partial products             -71.8 (295)   -72.0 (296)   -59.9 (174)   -9.9 (10)     -0.7 (1)      +25.3
+lane products                     -65.9 (110)   -66.4 (112)   -57.2 (38)    +0.8          +0.8          +10.6
+accumulator loop, estimation      -65.8 (37)    -65.9 (42)    -54.1 (16)    -10.3 (2)     +3.5          +44.3
+accumulator loop, reconstruction  -56.6 (40)    -56.8 (41)    -35.6 (9)     +0.8          +0.8          +50.8
+sum across lanes                  -44.6 (16)    -44.7 (16)    -16.6 (3)     +1.0          +1.0          +58.2
+reconstruction to clean data      -53.6 (31)    -56.5 (31)    -26.8 (26)    -1.1 (1)      +19.5         +18.1
+windowing squares and scaling     -68.3 (108)   -68.4 (109)   -58.2 (76)    -6.1 (2)      +0.3          +29.3
+sequencer                         -32.0 (20)    -32.4 (21)    +5.6          +5.6          +5.6          +43.3
+symbol buffer read data           -4.2 (2)      -14.1 (2)     +3.3          +3.3          +3.3          +62.3
+ingest stream ports               -50.3 (5)     -50.2 (6)     -21.6 (1)     -13.8 (1)     -11.5 (1)     +20.8
+whole design                      -71.8 (859)   -72.0 (882)   -67.3 (424)   -67.5 (54)    -55.1 (27)    +10.6
+================================  ============  ============  ============  ============  ============  =========
+
+A group is named by its ends: the registers of the regenerator's phase,
+shift phase and Zadoff-Chu phase and step, its ramp, its divider, the
+lanes' table index, magnitudes and operands, their partial products and
+products, the accumulator ring (estimation) and the lane sums
+(reconstruction), the sums across the lanes, ``clean_data``, the windowing's
+squares, products and power, the sequencer, and the symbol buffer's read
+data registers, which take one RE of each column's 256-bit word.  The
+ingest stream group starts at ``in_valid``, ``in_data``, ``in_first``,
+``in_last`` and ``in_symbol``, and its worst path ends at
+``u_ingest.ready``.  The two accumulator loops close in one cycle by
+requirement and take no stage.
+
+The groups below meet 813.8 ps on both layouts.
+
+=========================  ==========================  ==========  ==========
+group                      bound                       kit-update  grade
+=========================  ==========================  ==========  ==========
+SRAM read                  period, 10% macro derate    +53.0       +89.8
+SRAM write                 period, 10% macro derate    +135.5      +164.1
+SRAM clock-gate enables    period                      +84.1       +144.4
+other clock-gate enables   period                      +15.0       +90.9
+``in_ready``               period less 360 ps          +113.4      +83.8
+egress stream outputs      period less 360 ps          +59.8       +94.1
+``out_ready``              period less 360 ps          +55.1       +112.0
+descriptor inputs          period less 450 ps          +46.0       +43.3
+``desc_ready``             period less 450 ps          +20.8       +54.5
+register port inputs       4 ns less 1,800 ps          +1,953.7    +1,926.6
+register port outputs      4 ns less 1,800 ps          +1,936.2    +1,940.2
+crossings into clk_core    set_max_delay 813.8 ps      +518.8      +466.7
+crossings into clk_reg     set_max_delay 813.8 ps      +592.0      +594.9
+resets from rst_*          set_max_delay 813.8 ps      +708.3      +536.2
+=========================  ==========================  ==========  ==========
+
+The worst of the other clock-gate enables is the regenerator's recursion
+gate of slot 4.  On the kit-update layout plan_paths and the sign-off agree
+on the worst end within 0.2 ps.  Of the 4,847 ends that plan_paths reads
+within 200 ps of failing, 3,167 agree within 0.4 ps and none is looser by
+more than 0.5 ps, but 714 read more than 3 ps tighter in plan_paths, up to
+55 ps on carry chains of full adders and 46 ps on the output budgets, whose
+reference register the two timers take differently, so its slacks err on
+the safe side.  Run under the sign-off's own timer, plan_paths reads the
+first column of the table exactly, and after the swaps and sizing -54.9 ps
+on the phase recursion, -36.3 ps on the operands, -3.4 ps on the windowing
+and -11.2 ps on the ingest stream, with the partial products closed at
++0.1 ps and 7,018 SLVT cells (8.87%).
+
+Fixes
+~~~~~
+
+The plan adds no RTL stage.  Each group is closed by threshold swaps and
+sizing, which synthesis at the grade's period and the layout's repair
+choose.  The table gives, for each failing group, the fix that closes it on
+the kit-update layout, or the grade's base (its synthesis at 813.8 ps and
+its layout's repair) where no swap or sizing does.  It gives the gain of
+the swaps and sizing there, the gain of the grade's base over the
+kit-update layout, and the area that the grade's synthesis adds to the
+group.  That area comes from the two synthesized netlists, without scan
+flops, each cell given to the registers that its output reaches
+(``scripts/plan_cone_area.py``).
+
+================================  =====================  ==========  ==========  ==========
+group                             fix on the kit-update  swaps and   grade's     area
+                                  layout                 sizing      base        (um2)
+================================  =====================  ==========  ==========  ==========
+regenerator phase recursion       the grade's base       +16.3       +102.4      +26.4
+regenerator ramp                  LVT                    +47.9       +81.5       +0.3
+regenerator setup divider         LVT                    +14.9       +104.6      +1.5
+lane twiddle and operands         the grade's base       +18.8       +118.4      +6.5
+lane partial products             LVT, SLVT, sizing      +71.3       +97.3       +79.4
+lane products                     LVT, SLVT              +67.2       +77.0       -3.4
+accumulator loop, estimation      LVT, SLVT, sizing      +69.4       +110.2      +8.5
+accumulator loop, reconstruction  LVT, SLVT              +57.6       +107.6      +11.0
+sum across lanes                  LVT, SLVT              +45.7       +102.9      +8.3
+reconstruction to clean data      LVT, SLVT, sizing      +76.0       +74.6       0.0
+windowing squares and scaling     LVT, SLVT, sizing      +68.7       +97.7       +11.5
+sequencer                         LVT                    +38.0       +75.7       -0.2
+symbol buffer read data           LVT                    +17.4       +76.4       -0.2
+ingest stream ports               the grade's base       +38.7       +71.0       +0.1
+================================  =====================  ==========  ==========  ==========
+
+The failing groups take 149.7 um2 of the 154.9 um2 by which the grade's
+netlist exceeds release 1.2's.  The lane partial products stay 0.7 ps short
+after the swaps and sizing, on one end.  On the kit-update layout the swaps
+move 2,492 cells to LVT and then 2,766 to SLVT, 2,588 of them from LVT,
+which takes SLVT from 4,353 cells (5.50%) to 7,119 (9.00%) of 79,096.
+Sizing then takes 140 cells one size up, for 2.8 um2.
+
+Three groups stay well short there.  The regenerator's phase recursion is a
+carry chain 26 cells deep, all SLVT after the swaps, that synthesis built
+for 904.2 ps.  The lanes' worst operand path is the selected ramp, which
+crosses from channel 2 to lane 2's table index through five buffers.
+``in_valid`` passes two hold buffers and its input buffer before its logic,
+inside the 423.8 ps that its budget leaves.  The grade's synthesis builds
+these paths anew for 813.8 ps, and meets the period with 5 ps to spare by
+its own estimate, with 74.9% RVT, 15.5% LVT and 9.6% SLVT of its 65,684
+cells, where release 1.2's had 81.4, 12.1 and 6.5% of 63,469.  The grade's
+second layout (run 21) then meets every group at SS, worst +10.6 ps on the
+lane products, with 6,504 SLVT cells, 8.0% of 80,947, far inside the limit
+of 35%.  Its sign-off reads +16.0 ps of setup at SS and +8.9 ps of hold at
+FF.  The grade's first layout (run record 20) missed on ``in_valid``,
+``in_symbol`` and ``desc_data`` alone, by 22.5 ps at most in plan_paths,
+and 239 LVT swaps closed those paths there.
+
+===================  =====================  =====================  ==========
+stage                release 1.2, 904.2 ps  grade, 813.8 ps        cells
+===================  =====================  =====================  ==========
+detailed placement   -60.2 ps               -86.3 ps               71,585
+clock tree           +18.8 ps               -16.2 ps               75,815
+global route         -5.3 ps                +8.7 ps                79,381
+final                +3.2 ps                +10.6 ps               80,795
+===================  =====================  =====================  ==========
+
+The stage figures are the flow's own reports at SS, those of the grade from
+run 21, and the cells are the grade's without tie cells.
+
+Area budget
+~~~~~~~~~~~
+
+The core less the macros is 18,928 um2 (49,650.7 less 30,723.0).  The
+floorplan check reads the synthesized netlist with scan flops over it, and
+the spares' 178.5 um2 come on top (section ECO provisions).
+
+=============================================  ==========  ===========
+item                                           um2         of the free
+                                                           core (%)
+=============================================  ==========  ===========
+release 1.2's netlist with scan flops          10,642.0    56.22
+synthesis at 813.8 ps on the released kit      +154.9      +0.82
+threshold swaps                                0           0
+sizing on the failing paths (plan_paths)       +2.8        +0.01
+RTL stage                                      0           0
+budget, netlist                                10,799.7    57.06
+grade's netlist with scan flops, measured      10,796.9    57.04
+spares                                         +178.5      +0.94
+=============================================  ==========  ===========
+
+Release 1.2's layout routed with 9 tracks of overflow in its first global
+route and no violation after detailed routing, at a final cell area of
+12,104.6 um2 in the flow's report (12,111.3 um2 at sign-off, with the tie
+cells), 64.0% of the free core and 13.7% above its netlist.  The grade's
+placement holds 11,434.0 um2 against release 1.2's 11,268.3, and its second
+layout (run 21) routed with 3 tracks of overflow and no violation at
+12,329.7 um2, 65.1% of the free core and 14.2% above its netlist.  The
+budget therefore gives a bound of 57.1%.  That is the sum above, 57.06%, and
+it matches the largest netlist whose layout has routed in this outline, the
+grade's own at 57.04%.  At the same growth a netlist at 58% would end near
+12,540 um2, about 210 um2 beyond any layout routed here.  The floorplan
+check holds the starting utilization within 1 point of 57%, so it accepts up
+to 58%, and above 57.1% the first global route's overflow is the guard.
+
+Power budget
+~~~~~~~~~~~~
+
+Power is judged at TT on the bench's sustained workload.  The workload's
+energy for each cycle is taken as unchanged, so the dynamic power of the
+kit-update layout's sign-off at 904.2 ps scales by 904.224 / 813.802 =
+1.111.  Each macro is charged 4.5 mW on top of its view.  Leakage of the
+standard cells comes from the sign-off's power run at TT, on average 0.15,
+0.90 and 11.0 nW a cell for RVT, LVT and SLVT (``scripts/plan_leakage.py``), and does
+not scale.
+
+================================  ==============  ==============  ==============
+item                              904.2 ps, mW    813.8 ps, mW    grade, mW
+================================  ==============  ==============  ==============
+macros, the limits' charge        44.00           49.50           49.50
+macros' views, dynamic            0.36            0.40            0.40
+macros' views, leakage            1.42            1.42            1.42
+standard cells, dynamic           37.88           42.09           42.66
+standard cells, leakage           0.07            0.09            0.10
+total                             83.73           93.50           94.08
+goal                              90.0            100.0           100.0
+================================  ==============  ==============  ==============
+
+The first column is the sign-off of the kit-update layout, the second the
+budget, and the third the sign-off of the grade's second layout (run 21).
+The budget's leakage is that of the kit-update layout after the swaps, 9.0%
+SLVT.  At the limit of 35% SLVT it would be 0.32 mW, and the total 93.7 mW
+(``scripts/plan_leakage.py``).  The grade's standard cells draw 0.58 mW more than the scaled figure.
+Its netlist has 2,215 more cells at synthesis (3.5%), more of them LVT and
+SLVT, and the grade stays 5.9 mW inside the goal.
+
+Channels and added flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan adds no flop beyond what synthesis makes of the RTL.  The grade's
+netlist has 16,022 registers, release 1.2's 16,021 and the register
+``profile_filled`` of release 1.2.1.  The growth is logic, which falls in
+each channel with the units that it takes (Floorplan section), so both
+channels rise by about one point from their starting density.  The table
+gives the grade's floorplan report against release 1.2's.
+
+=========  ========  ===========  ===========  =============  =============
+channel    width     cells, 1.2   cells        density, 1.2   density
+=========  ========  ===========  ===========  =============  =============
+1 (A, B)   17.78 um  4,916.7 um2  4,997.0 um2  68.27%         69.34%
+2 (C, D)   33.14 um  5,725.3 um2  5,799.8 um2  68.76%         69.61%
+=========  ========  ===========  ===========  =============  =============
+
+The channel mouths stay at 40% density and the macros' pin edges at 50%,
+as in release 1.2.
+
 RTL freeze
 ----------
 

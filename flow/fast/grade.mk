@@ -29,6 +29,8 @@ RELEASE_ECO := eco/fast_empty
 RELEASE_BUILD := build/$(TOP)_fast_eco
 MASK_LIST_ARGS := --empty-patch
 METAL_CHECK_ARGS :=
+# With no spare in use, every spare must still be tied and free.
+SPARES_PATCH_ARGS :=
 
 # The PROFILE access in the first symbol's last cycle lands there at this grade's period only in its own case.
 PROFILE_MUTANTS_ENV := PERIOD_NS=0.813802 EDGE_CASE=dmrs_sizes_fast

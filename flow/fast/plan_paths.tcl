@@ -17,12 +17,19 @@ read_liberty $platform_dir/lib/NLDM/$macro_master.lib
 # layout, wires and constraints
 # As in the final stage: the wires are read before the SDC, so that each port budget's reference register is chosen on
 # wired timing, and again after it.
-read_def $::env(LAYOUT)
+read_def $::env(DEF)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# Parasitics of another run would leave nets partly unwired and the slacks wrong, so they stop the run. Spare outputs
+# and unread inputs drive nothing and carry no wires.
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "the parasitics do not fit the layout: [string trim $annotation]"
+}
 
 # path groups
 # Each group is a name and its ends: registers by a pattern of their names, the macros' pins, the clock gates'
@@ -229,10 +236,9 @@ proc swap_rounds {phase flavour from_flavours} {
     flush $::swap_table
 }
 
-# Sizing takes the next larger cell of the same function and flavour for one cell of a failing path at a time, and
+# Sizing takes the next larger cell of the same family and flavour for one cell of a failing path at a time, and
 # keeps it where the path's end gains at least 0.5 ps. It ignores the room in the rows, which the fill would give.
 proc size_rounds {phase} {
-    sta::make_equiv_cells [get_libs *]
     set added 0.0
     for {set round 1} {$round <= 10} {incr round} {
         set kept 0
@@ -263,18 +269,18 @@ proc size_rounds {phase} {
     flush $::swap_table
 }
 
-# the smallest cell of the same function and flavour that is larger than the master, and the area it adds
+# the smallest cell of the same family and flavour that is larger than the master, and the area it adds
 proc next_size {master} {
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    if {![regexp {^(.+?)x[0-9p]+[A-Za-z]*_ASAP7_75t_(R|L|SL)$} $master -> family flavour]} {
         return ""
     }
-    set cell [lindex [get_lib_cells */$master] 0]
-    set area [get_property $cell area]
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
     set best ""
-    foreach other [sta::find_equiv_cells $cell] {
+    foreach other [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
         set name [get_name $other]
         set other_area [get_property $other area]
-        if {![string match *_ASAP7_75t_$flavour $name] || ![usable $name] || $other_area <= $area} {
+        if {![regexp "^${family}x\[0-9p\]+\[A-Za-z\]*_ASAP7_75t_${flavour}\$" $name] || ![usable $name]
+            || $other_area <= $area} {
             continue
         }
         if {$best eq "" || $other_area < [lindex $best 1]} {
