@@ -25,6 +25,7 @@ GRADE_SYNTH_FILES :=
 GRADE_STAGES :=
 MASK_LIST_ARGS :=
 PROFILE_MUTANTS_ENV :=
+RESET_X_ENV :=
 SPARES_PATCH_ARGS = --patch $(RELEASE_ECO)/patch.txt
 METAL_CHECK_ARGS = --expect-connections $(RELEASE_ECO)/connections.txt
 # the stock kit, from which a kit release is made
@@ -301,7 +302,8 @@ scan-shift$(1): $(2)/$(3).v
 		$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
 
 reset-x$(1): $(2)/$(3).v
-	env SIMULATE="$$(SIMULATE)" RANDOM_START="$$(RANDOM_START)" RTL="$$(RTL)" sh scripts/reset_x.sh $(2)/reset_x \
+	env SIMULATE="$$(SIMULATE)" RANDOM_START="$$(RANDOM_START)" RTL="$$(RTL)" $$(RESET_X_ENV) sh scripts/reset_x.sh \
+		$(2)/reset_x \
 		$(2)/$(3).v $$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
 
 targets-check$(1): $(4) $(6)
@@ -584,7 +586,8 @@ PLAN_OUT ?= $(BUILD)/plan_paths
 plan-paths:
 	mkdir -p $(PLAN_OUT)
 	env $(GRADE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) OUT=$(PLAN_OUT) DEF=$(PLAN_DEF) SPEF=$(PLAN_SPEF) \
-		SDC=$(FUNC_SDC) $(LAYOUT) -log $(PLAN_OUT)/plan_paths.log flow/fast/plan_paths.tcl
+		SDC=$(FUNC_SDC) $(if $(MACRO_LATE_DERATE),MACRO_LATE_DERATE=$(MACRO_LATE_DERATE)) $(LAYOUT) \
+		-log $(PLAN_OUT)/plan_paths.log flow/fast/plan_paths.tcl
 
 # The grade's abstract and pin order are release 1.2's, so that the chip top takes either grade in one place.
 views-grade-compare: views-base

@@ -464,3 +464,274 @@ A core reset in mid-read clears the read, the register port repeats the
 request, the repeat returns 0, and the host sees no stale value.  The flop
 reads 0 after the first edge with the logic reset asserted, from an unknown
 or random start.
+
+Speed grade 1,228.8 MHz
+-----------------------
+
+The plan of the 1,228.8 MHz grade (specification, section Speed grade
+1,228.8 MHz, as of commit 3aeb437) was reviewed by a reviewer who had no
+part in it, working from the requirements, the rest of the specification,
+the grade's limits, constraints and settings, run records 15 to 21, and the
+grade's whole sign-off and flow reports beside those of the 1,105.92 MHz
+grade.  The reviewer read the sign-off's timing tables end by end with
+short scripts, counted the threshold flavours in the grade's final DEF,
+recomputed the starting utilization of the grade's eight seed netlists from
+the kit's cell areas (seed 0 gives the floorplan check's 10,796.9 um2
+exactly), and compared the flow's extracted hold with the sign-off's on
+every end at FF.  No layout, sign-off, simulation or timing job was run.
+F1 to F4 are the findings of the separate review of the grade's limits and
+work order, carried here with their covering tests.  K1 to K11 are this
+review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Area: the grade fills the held outline with a larger netlist, and
+       had no utilization bound of its own.
+     - not graded here
+     - The grade gets its own utilization bound, derived in the plan
+       (section Area budget).
+     - The grade's floorplan check, which holds the derived bound only
+       with K1's fix, and the first global route's overflow.
+   * - F2
+     - Symbol-end read: the PROFILE access in the last cycle of the first
+       symbol rested on cases tuned to the 1,105.92 MHz timing.
+     - not graded here
+     - New cases tuned to the grade.
+     - ``make profile-mutants`` on the grade, 8 of 8 caught.
+   * - F3
+     - Macros and straps: the grade must not move what the chip top holds.
+     - not graded here
+     - The macros, taps and power grid stay as release 1.0 placed them.
+     - ``make compare-release`` of the grade.
+   * - F4
+     - Shipping base at the head: work on the grade could change the
+       1,105.92 MHz grade's shipped netlists.
+     - not graded here
+     - CI compares the 1,105.92 MHz grade's netlists with a0a182b1 and
+       1735206a.
+     - The CI step, seen to fail once on a changed RTL line.
+   * - K1
+     - The floorplan check passes a start within 1 point of 57%, so it
+       accepts up to 58.0%, while the plan derives a bound of 57.1%.  The
+       grade's own synthesis lands above that bound in three of the eight
+       seeds of run record 19, at 57.58% (seed 1), 57.42% (seed 4) and
+       57.62% (seed 5), against 57.04% for seed 0, and every change of
+       logic draws the build anew.  The first global route is no bound
+       either, since it stops only where an edge has no free track, and it
+       passed release 1.2 with 9 tracks over the adjusted capacity.
+     - medium
+     - Set the grade's utilization to 0.5665 with a tolerance of 0.0045,
+       which holds the start between 56.20 and 57.10%, or route the seed-5
+       netlist in the outline and derive the bound from that layout.  The
+       check should print its target and tolerance to two decimals, since
+       it now rounds them to whole points.
+     - The grade's floorplan check in CI, which must fail on the seed-5
+       netlist and pass on seed 0.
+   * - K2
+     - The SRAM read group meets by +89.8 ps on a macro view that is
+       typical only, whose 218 ps clock-to-output is derated to 239.8 ps
+       at SS.  A macro that slowed from TT to SS as the kit's DFFHQNx1
+       does (1.47 to 1.49) would take about 323 ps, 83 ps more.  That
+       leaves about +7 ps in the group, and +14.5 ps on the sign-off's
+       worst end whose path starts at a macro
+       (``gen_column[2].read_data[0]`` from ``u_bank1_ram1``), where the
+       kit-update layout at 904.2 ps keeps about +78 ps after the same
+       scaling.  The plan lists the SRAM rows as met without this margin.
+     - medium
+     - The plan gives the SRAM rows as estimates with the margin that a
+       slower macro takes, and the integration notes ask for a slow-corner
+       view of the macro before the grade is taped out.  The layout needs
+       no change.
+     - A plan_paths run on the grade's layout with the macro's late
+       derate at 1.48 instead of 1.10 (a setting to add), recorded in the
+       grade's next run record.
+   * - K3
+     - The grade's own checks have not passed.  Their last run, made
+       before commit 3aeb437, failed the targets check (target 56%, the
+       shared setting, against 57.04%) and the spare check (the empty patch
+       connects no spare).  Its crossing-path check and SRAM clock report
+       read ``constraints/func.sdc``, so the report's slacks are those of
+       904.224 ps.
+     - medium
+     - Commit 3aeb437 passes the grade's settings and constraints to these
+       checks and runs the spare check without a patch.  No run has
+       followed it.
+     - The grade's own checks run again, their logs reading
+       ``constraints/fast/func.sdc`` and the 57% target, all passing.
+   * - K4
+     - The own reset check passes no period to the bench, so on the grade
+       it runs at the bench's default, and its log on the grade's final
+       netlist reads clk_core 0.904224 ns.  Its four-state and
+       random-start runs at the minimum reset length therefore never see
+       the grade's ratio of 4 ns to 813.8 ps, at which the 40 cycles of the
+       core reset last 32.6 ns and not 36.2 ns.
+     - medium
+     - The reset check takes the grade's period as ``make
+       profile-mutants`` does (``PERIOD_NS``) and passes ``+period_ns`` to
+       every run.
+     - The grade's own reset check, its logs reading 0.813802 ns, all
+       passing.
+   * - K5
+     - The area budget's row for synthesis at 813.8 ps (+154.9 um2)
+       starts from release 1.2's netlist, but the grade's RTL is release
+       1.2.1's, whose netlist at 904.2 ps on the stock kit fills 10,666.5
+       um2 (56.35%).  The period and the kit add +130.4 um2, as in run
+       record 19, and release 1.2.1's RTL +24.5 um2.  The cell and flavour
+       comparisons (63,469 cells, 81.4, 12.1 and 6.5%, +2,215 cells) also
+       take release 1.2, where run record 19 takes release 1.2.1 (63,748
+       cells, 80.4, 12.8 and 6.9%, +1,936 cells).
+     - low
+     - Split the row in two and compare with release 1.2.1, or say why
+       release 1.2 is the base.  The sum, 57.06%, stays.
+     - Reading against run record 19 and the targets check of release
+       1.2.1's own layout (56.35%).
+   * - K6
+     - The plan_paths column of the grade's layout read the flow's own
+       extraction (``9_final.spef``), not the sign-off's, and the plan
+       does not say so.  Its output rows read up to 51.7 ps tighter than
+       the sign-off (egress outputs +94.1 against +145.8 ps, ``in_ready``
+       +83.8 against +130.6 ps, ``desc_ready`` +54.5 against +91.4 ps),
+       beyond the 46 ps that the plan gives for the kit-update layout, and
+       its worst end +10.6 against +16.0 ps.
+     - low
+     - Run plan_paths on the grade's sign-off layout and SS parasitics, or
+       name the parasitics that the column read.
+     - ``make fast-plan-paths`` with ``PLAN_DEF`` and ``PLAN_SPEF`` of the
+       grade's sign-off.
+   * - K7
+     - The extracted hold stage pads to 6 ps, which covers the gap between
+       the flow's extraction and the sign-off's only to the 99th
+       percentile.  Over the grade's 35,034 hold ends at FF the flow reads
+       0.83 ps more at the median, 5.18 ps at the 99th percentile and up to
+       14.3 ps (lane 3's ``table_index[4]``).  186 ends differ by more than
+       6 ps, nearly all data and SRAM pins, whose 99th percentiles are 5.5
+       and 7.7 ps.  None lies near the margin on this layout, since the
+       ends under 20 ps in the flow differ by 4.1 ps at most.
+     - low
+     - None for this layout.  Should a later layout miss hold at sign-off
+       on a data or SRAM pin, the margin should grow on those ends, not on
+       the scan inputs, where each point costs hundreds of buffers.
+     - The sign-off's hold at FF in both modes (+8.9 ps), and the gap by
+       end kind in the grade's next run record.
+   * - K8
+     - The flow's hold summary starts each worst figure at 0.0 ps and
+       keeps the minimum, so ends under the margin with positive slack
+       print as worst 0.0 ps.  Before the grade's extracted hold repair it
+       read 2 other ends under 6.0 ps, worst 0.0 ps, where the two ends
+       (``u_reg_port.write_data_input[21]`` and ``[22]``, from
+       ``reg_wdata``) read +2.9 and +3.0 ps.
+     - low
+     - Start each worst figure at the margin, and print none where no end
+       is counted.
+     - The hold summary of the grade's next layout, read against its list
+       of ends.
+   * - K9
+     - Port skew is held to 5% of the period, so it tightens with the
+       grade to 40.7 ps.  The grade reads 27.5 ps at SS, up from 20.7 ps
+       on the kit-update layout against 45.2 ps there, and the plan does
+       not list it.
+     - low
+     - The plan lists port skew with the groups that meet.
+     - The sign-off's clocks check, port skew at SS, TT and FF.
+   * - K10
+     - The interface document gives the core reset's minimum as 40
+       cycles, 36.2 ns, and the integration notes' table of resets gives
+       36.2 ns at the functional clock.  At the grade the 40 cycles last
+       32.6 ns, which still outlasts the register side's 5 edges (20 ns),
+       but the grade's section gives no figure.
+     - low
+     - The grade's section and the interface document give 32.6 ns at
+       813.8 ps.
+     - The sign-off bench's minimum-length reset at 0.813802 ns, which
+       passes, and the reset check of K4.
+   * - K11
+     - Every mask of the grade is new, but its sign-off ran the DRC deck
+       on 108 of the die's 540 windows in one draw, where each layout of
+       release 1.2 had thirteen.  Further draws of the grade were under way
+       during the review, with no result yet.
+     - low
+     - Draw further windows as for release 1.2, and record the windows
+       covered in the grade's run record.
+     - The sign-off's DRC at further seeds.
+
+K1, K3 and K4 need a change or a run before the grade is signed off.  K1
+changes only the grade's settings, since seed 0 at 57.04% lies inside the
+narrower window, so the layout stays as it is.  K3 needs no further change,
+only a run of the grade's own checks.  K4 changes the reset check's command
+for the grade.  K2 needs no change to the layout, but its margin should
+stand in the plan and the integration notes before the grade is released.
+K5, K6, K9 and K10 are corrections to the plan, K8 to a report, and K7 and
+K11 ask for figures in the next run record.
+
+The reviewer worked these hazards through and found them safe on the
+grade's second layout, each for the reason given.  The grade adds no flop,
+since its netlist holds 16,022 registers, release 1.2's 16,021 and
+``profile_filled``.  The added logic does not crowd the channels, since the
+first global route left 3 tracks over capacity against release 1.2's 9,
+with 9.7% of the die above full against 10.0% and the tightest spot again
+on column C's pin edge, and the final channels read 75.4 and 75.9% against
+75.4 and 75.5% on the kit-update layout, with the pin edges at 53.4%
+against 53.1% of the 55% allowed.  SLVT holds 6,504 of 80,947 cells
+(8.03%), and at the limit of 35% the plan's leakage per cell gives about
+0.33 mW, below the plan's 0.4 mW.  The sign-off's 94.08 mW is the sum of
+the plan's items, and the bench runs the same cycles in 276.5 us against
+307.1 us, a ratio of 1.110, so scaling the energy per cycle holds.  Hold at
+FF reads under 10 ps on 5 ends in both modes, all scan inputs between
+neighbouring flops, against 6 on the kit-update layout.  The worst,
+``setup_scale[5]`` of slot 0 into slot 2 at +8.9 ps, sees 36.7 ps between
+its clocks less 23.1 ps of reconvergence, and the tree is not faster than
+release 1.2.1's (mean arrival at FF 259.7 against 249.6 ps, skew 82.0
+against 79.8 ps).  The ends that only ``shift`` times are the
+synchronizers' first stages (+26.2 ps at FF) and the links after the lockup
+latches (about 5 ns).  The 8 chains hold 2,002 or 2,003 flops, with 8
+lockup latches on chains 4 to 7, the shift simulation passed, and setup in
+``shift`` is bound only by the resets' wire (+543.7 ps of 813.8 ps).  Each
+column registers the word of its own macros inside its channel, so no
+256-bit bus crosses a channel.  The worst read data end at SS is column
+1's select at +64.7 ps, and the 32-bit REs that cross to the lanes keep
++193 ps.  At SS the sign-off reads +27.6 ps on ``in_valid``, +48.7 ps on the
+descriptor inputs, +96.7 ps on the other clock-gate enables and +160.9 ps
+on the SRAM gates, and at FF the input ports keep at least +11.8 ps of hold
+(``reg_wdata``) and the SRAM inputs +19.0 ps.  Both one-period bounds
+follow the grade's period in both modes, and the static drop is 1.03%.
+
+The reviewer did not read the RTL beyond the symbol buffer's column map,
+the testbench, the bench's logs or the whole interface document, and did
+not check the plan's counts of ends on the kit-update layout (4,847, 3,167
+and 714), its cone areas or its leakage per cell, which come from runs that
+were not repeated.  Glitch power, which the sign-off leaves out, was not
+estimated.  The scan enable is held constant by case analysis in both modes,
+as in the 1,105.92 MHz grade, so its tree is timed in neither, and that was
+not reviewed here.
+
+What was done on each finding, before the grade's sign-off with ``--record``:
+
+- K1: the grade's settings hold the starting utilization between 56.20 and
+  57.10% (a target of 0.5665 within 0.0045), and the floorplan check prints
+  both to two decimals.  The check failed on the netlist of seed 5 (57.62%)
+  and passed on that of seed 0 (57.04%), the grade's netlist.
+- K2: plan_paths with the macro's late derate at 1.48 on the grade's
+  sign-off layout and parasitics reads +14.3 ps on the SRAM read group and
+  the symbol buffer's read data, and leaves the other groups as they were.
+  The plan and the integration notes give that margin and ask for a
+  slow-corner view of the macro before the grade is taped out.
+- K3 and K4: the reset simulation takes the grade's period, and the
+  grade's own checks ran again with its constraints and settings, the 16
+  reset runs at 0.813802 ns, and all passed (run record 22).
+- K5, K6, K9 and K10: the plan now splits the area row, names the
+  parasitics of its grade column and gives the sign-off's, lists port skew
+  and gives the core reset's 32.6 ns.
+- K7: no change; run record 22 gives the gap by end kind.
+- K8: not changed.  The hold summary is written by a procedure that the
+  1,105.92 MHz grade's stages share, and this release changes those files
+  only where the grade needs it; the summary's worst figure stays
+  misleading for ends with positive slack under the margin.
+- K11: further DRC draws of the grade are in run record 22.

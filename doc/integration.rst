@@ -525,6 +525,73 @@ does not wait on windowing while it returns 0.  Afterwards PROFILE reads
 return the taps as in release 1.2.  A driver that serves both releases
 tells them apart by the revision in ID.
 
+The 1,228.8 MHz grade
+---------------------
+
+The block also ships as a second speed grade, with ``clk_core`` at
+1,228.8 MHz (specification, Speed grade 1,228.8 MHz).  It has the RTL and
+the function of release 1.2.1 and is a new base on the released kit.  The
+chip top takes either grade in one place: the outline, the macro places,
+the tap cells, the pins, the pin order and the whole power grid equal
+release 1.0's (``make fast-compare-release``), and the LEF abstract and
+the pin order equal release 1.2's byte for byte (``make
+fast-views-grade-compare``).  The top keeps its abstract, its floorplan,
+its pin-to-pin routing and its bumps for either grade.  What it sees
+differently is below; the figures are those of the grade's whole
+sign-off (run record 21).
+
+The clock.  ``clk_core`` runs at 813.802 ps, and ``clk_reg`` at 4 ns as
+before.  In ``shift`` both still run at 10 ns from one tester clock, and
+the resets keep their minimum lengths in cycles (40 ``clk_core`` cycles
+are 32.6 ns).  The clock-tree stage holds the mean latency at release
+1.1's as in the other grade, so the means lie close to release 1.2.1's.
+
+========  ======  =========================  ======================
+clock     corner  grade, mean arrival (ps)   release 1.2.1, own/ECO
+========  ======  =========================  ======================
+clk_core  SS      447.8                      427.7 / 438.9
+clk_core  TT      329.1                      310.5 / 318.4
+clk_core  FF      259.7                      243.7 / 249.6
+clk_reg   SS      460.0                      443.8 / 445.3
+clk_reg   TT      319.7                      308.6 / 309.6
+clk_reg   FF      239.5                      231.3 / 232.0
+========  ======  =========================  ======================
+
+The timing views and port timing.  The port budgets outside the block keep
+their absolute values (0 to 360, 450 and 1,800 ps), so the neighbours'
+side of each path is unchanged and the block's own share of each
+``clk_core`` port path is 90.4 ps shorter.  The netlist, the SPEF, both SDC
+files and the five Liberty models are the grade's own, written from its
+layout (``make fast-views-base``); the top reads them in place of release
+1.2.1's, and a top that serves both grades times each with its own views.
+The grade's hand-off SDC files differ from release 1.2.1's in the period,
+in the one-period bounds of the crossings and resets, which are 813.802
+ps, and in the register that each port budget counts from, which is the
+grade's own mean-arrival register.  The top's own paths into the block's ports must meet the same
+budgets at the faster clock.  The paths through the SRAMs rest on the
+macro's typical-only view with a 10% derate, and keep about 14 ps against
+a macro that slows from TT to SS as the kit's flops do (specification,
+Speed grade 1,228.8 MHz), where the 1,105.92 MHz grade keeps about 78 ps;
+a slow-corner view of the macro should replace that estimate before the
+grade is taped out.
+
+Power.  The grade draws 94.08 mW on the workload at TT (macros 51.32,
+clock 7.80, leakage 1.52), against 82.88 and 83.73 mW for release 1.2.1,
+under its goal of 100 mW; the energy for each RE stays nearly the same.
+The static drop is 1.03% on VDD and 0.86% on VSS at the same feed points.
+
+The masks.  The grade is a new base, so every mask is its own: wells,
+fins, gates, selects, threshold layers and all metal and via layers
+differ from release 1.2.1's.  Only the outline, the pins, the macros, the
+taps and the supply wiring are the same.
+
+What firmware sees.  Nothing differs: the ID register reads 0x52534302 in
+both grades, and the registers, the PROFILE rule and the throughput in
+cycles are the same.  The ID therefore does not tell the grades apart; a
+driver that needs the grade takes it from the chip's own configuration.
+The turnaround in time follows the clock: 251.6 us for the bench's
+symbol, against 279.5 us at 1,105.92 MHz.
+
 Not checked
 -----------
 

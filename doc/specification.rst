@@ -889,6 +889,10 @@ ports                  external delay   inside, 904.2 ps grade  inside, this gra
 crossings, resets      set_max_delay    904.2 ps                813.8 ps
 =====================  ===============  ======================  =====================
 
+The resets keep their minimum lengths in cycles, so the core reset's 40
+cycles of ``clk_core`` last 32.6 ns in this grade, against 36.2 ns, and
+still outlast the register side's five ``clk_reg`` edges (20 ns).
+
 Path groups at 813.8 ps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -909,7 +913,10 @@ gives the groups of release 1.2.1's kit-update layout that miss 813.8 ps,
 in ps with the number of failing ends.  The first column is the sign-off of
 that layout at 904.2 ps less 90.4 ps, the next four are plan_paths on the
 same layout, and the last is plan_paths on the grade's second layout
-(run 21), before any swap.
+(run 21), before any swap, on the flow's own extraction of that layout.
+On the sign-off's extraction at SS, plan_paths reads that layout's worst
+end at +15.7 ps, against the sign-off's +16.0 ps, and each group within
+a few ps of the sign-off's figure.
 
 ================================  ============  ============  ============  ============  ============  =========
 group                             sign-off      plan_paths    LVT           and SLVT      and sizing    grade
@@ -964,6 +971,22 @@ crossings into clk_reg     set_max_delay 813.8 ps      +592.0      +594.9
 resets from rst_*          set_max_delay 813.8 ps      +708.3      +536.2
 =========================  ==========================  ==========  ==========
 
+The port registers' clock arrivals must lie within 5% of the period of
+their mean, 40.7 ps in this grade against 45.2 ps, and the grade's
+sign-off reads 27.5 ps of port skew at SS (the kit-update layout 20.7 ps).
+
+The SRAM rows rest on the macro's typical-only view, whose 218 ps clock
+to output the 10% derate takes to 239.8 ps at SS.  A macro that slowed
+from TT to SS as the kit's flops do, by about 1.48, would take some 83 ps
+more.  With the macro's late derate at 1.48 in place of 1.10
+(``MACRO_LATE_DERATE=1.48``), plan_paths on the grade's sign-off layout
+and parasitics reads +14.3 ps on the SRAM read group and on the symbol
+buffer's read data, against +97.1 and +55.1 ps, and leaves every other
+group as it was.  The SRAM paths therefore keep a margin of about 14 ps
+against such a macro, where the 1,105.92 MHz grade keeps about 78 ps, and
+a slow-corner view of the macro should replace the estimate before the
+grade is taped out.
+
 The worst of the other clock-gate enables is the regenerator's recursion
 gate of slot 4.  On the kit-update layout plan_paths and the sign-off agree
 on the worst end within 0.2 ps.  Of the 4,847 ends that plan_paths reads
@@ -1012,7 +1035,9 @@ ingest stream ports               the grade's base       +38.7       +71.0      
 ================================  =====================  ==========  ==========  ==========
 
 The failing groups take 149.7 um2 of the 154.9 um2 by which the grade's
-netlist exceeds release 1.2's.  The lane partial products stay 0.7 ps short
+netlist exceeds release 1.2's; of those 154.9 um2, 24.5 come from release
+1.2.1's RTL at 904.2 ps and 130.4 from the period and the released kit
+(run record 19, which compares the grade with release 1.2.1's netlist).  The lane partial products stay 0.7 ps short
 after the swaps and sizing, on one end.  On the kit-update layout the swaps
 move 2,492 cells to LVT and then 2,766 to SLVT, 2,588 of them from LVT,
 which takes SLVT from 4,353 cells (5.50%) to 7,119 (9.00%) of 79,096.
@@ -1058,7 +1083,8 @@ item                                           um2         of the free
                                                            core (%)
 =============================================  ==========  ===========
 release 1.2's netlist with scan flops          10,642.0    56.22
-synthesis at 813.8 ps on the released kit      +154.9      +0.82
+release 1.2.1's RTL at 904.2 ps, stock kit     +24.5       +0.13
+synthesis at 813.8 ps on the released kit      +130.4      +0.69
 threshold swaps                                0           0
 sizing on the failing paths (plan_paths)       +2.8        +0.01
 RTL stage                                      0           0
@@ -1078,8 +1104,11 @@ budget therefore gives a bound of 57.1%.  That is the sum above, 57.06%, and
 it matches the largest netlist whose layout has routed in this outline, the
 grade's own at 57.04%.  At the same growth a netlist at 58% would end near
 12,540 um2, about 210 um2 beyond any layout routed here.  The floorplan
-check holds the starting utilization within 1 point of 57%, so it accepts up
-to 58%, and above 57.1% the first global route's overflow is the guard.
+check holds the starting utilization between 56.20% and 57.10% (a target of
+56.65% within 0.45 points), so a later netlist above the budget fails it
+before any layout.  Three of the eight synthesis seeds of run record 19 lie
+above it, at 57.42 to 57.62%, and seed 0, the netlist of the grade, at
+57.04% inside it.
 
 Power budget
 ~~~~~~~~~~~~

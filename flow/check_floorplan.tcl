@@ -149,7 +149,7 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set start [expr {$netlist_area / $free_area}]
 verdict [expr {abs($start - $floorplan(utilization)) <= $floorplan(utilization_tolerance)}] utilization \
-    [format "%.2f%% (netlist with scan flops %.1f um2 over %.1f um2), target %.0f%% within %.0f points" \
+    [format "%.2f%% (netlist with scan flops %.1f um2 over %.1f um2), target %.2f%% within %.2f points" \
         [expr {100.0 * $start}] $netlist_area $free_area [expr {100.0 * $floorplan(utilization)}] \
         [expr {100.0 * $floorplan(utilization_tolerance)}]]
 if {[info exists floorplan(reference_utilization)]} {

@@ -12,6 +12,8 @@ test -n "${RANDOM_START:-}" || { echo "reset x: RANDOM_START is not set"; exit 1
 test -n "${RTL:-}" || { echo "reset x: RTL is not set"; exit 1; }
 test -f "$netlist" || { echo "reset x: no netlist $netlist"; exit 1; }
 seeds=${SEEDS:-1 2 3}
+# A speed grade gives its clk_core period, which every run then takes.
+period=${PERIOD_NS:+"+period_ns=$PERIOD_NS"}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -41,11 +43,11 @@ for design in rtl netlist; do
             options=$(echo "$RANDOM_START" | sed "s/@SEED@/$start/g")
         fi
         for run in "+test=passthrough" "+test=passthrough +reset=min"; do
-            name="$design $start $(echo "$run" | tr -d +)"
+            name="$design $start $(echo "$run" $period | tr -d +)"
             log="$out/$(echo "$name" | tr ' =' '__').log"
             begin=$(date +%s)
             status=0
-            $SIMULATE -f "$out/$design.f" tb/dibba_rsc_tb.sv tb/reset_x_tb.sv --top reset_x_tb $options $run \
+            $SIMULATE -f "$out/$design.f" tb/dibba_rsc_tb.sv tb/reset_x_tb.sv --top reset_x_tb $options $run $period \
                 > "$log" 2>&1 || status=$?
             seconds=$(($(date +%s) - begin))
             if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && grep -q '^RESET X PASS' "$log"; then

@@ -34,6 +34,8 @@ SPARES_PATCH_ARGS :=
 
 # The PROFILE access in the first symbol's last cycle lands there at this grade's period only in its own case.
 PROFILE_MUTANTS_ENV := PERIOD_NS=0.813802 EDGE_CASE=dmrs_sizes_fast
+# The reset simulation runs at this grade's period, so its minimum-length resets last as long as on the chip.
+RESET_X_ENV := PERIOD_NS=0.813802
 
 # the grade's part of the whole sign-off
 SIGNOFF_STEPS := profile-mutants signoff-grade own-checks views-base

@@ -24,6 +24,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# A macro slower than its typical view, for the margin of the paths through the SRAMs.
+if {[info exists ::env(MACRO_LATE_DERATE)]} {
+    set_timing_derate -late -cell_delay $::env(MACRO_LATE_DERATE) [get_lib_cells */$macro_master]
+}
+
 # Parasitics of another run would leave nets partly unwired and the slacks wrong, so they stop the run. Spare outputs
 # and unread inputs drive nothing and carry no wires.
 with_output_to_variable annotation {report_parasitic_annotation}

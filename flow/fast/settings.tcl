@@ -10,9 +10,9 @@ close $banned
 
 # floorplan
 # The outline is held, so the utilization is the grade's own bound from its area budget, not the figure that drew
-# the outline. Release 1.2's netlist starts at 56.22%.
-set floorplan(utilization) 0.57
-set floorplan(utilization_tolerance) 0.01
+# the outline: the start must lie between 56.20% and the budget's 57.10%. Release 1.2's netlist starts at 56.22%.
+set floorplan(utilization) 0.5665
+set floorplan(utilization_tolerance) 0.0045
 set floorplan(reference_utilization) 0.5622
 
 # routing
