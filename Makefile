@@ -270,10 +270,10 @@ signoff:
 	$(MAKE) --no-print-directory kit-release
 	mkdir -p build
 	$(MAKE) --no-print-directory -j1 fast-signoff-steps > build/$(TOP)_fast.signoff.log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory -j1 signoff-steps; base=$$?; \
-	wait $$fast; grade=$$?; \
+	base=0; $(MAKE) --no-print-directory -j1 signoff-steps || base=$$?; \
+	grade=0; wait $$fast || grade=$$?; \
 	cat build/$(TOP)_fast.signoff.log; \
-	$(MAKE) --no-print-directory fast-views-grade-compare; compare=$$?; \
+	compare=0; $(MAKE) --no-print-directory fast-views-grade-compare || compare=$$?; \
 	if [ $$base -ne 0 ] || [ $$grade -ne 0 ] || [ $$compare -ne 0 ]; then \
 		echo "make signoff: failed: 1,105.92 MHz grade $$base, 1,228.8 MHz grade $$grade, abstracts $$compare"; exit 1; \
 	fi; \
@@ -557,8 +557,10 @@ include flow/views.mk
 
 # the 1,228.8 MHz grade
 ifeq ($(GRADE),)
-# Each target of the grade runs in a make of its own with GRADE=fast, once the released kit is made.
-fast-%: $(BANNED_CELLS)
+# Each target of the grade runs in a make of its own with GRADE=fast, once the released kit is made. The kit is made
+# here only when it is missing, so that a grade's make beside another make never remakes the kit's stamp.
+fast-%:
+	test -f $(BANNED_CELLS) || $(MAKE) --no-print-directory kit-release
 	$(MAKE) --no-print-directory GRADE=fast $*
 
 # The grade is built beside release 1.2.1, whose two netlists must not move: release 1.2's base and rtl/.

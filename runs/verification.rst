@@ -224,3 +224,66 @@ and branches at 99.8% (543 of 544, the same ``rsc_reg_port`` branch missed
 as before), and gatesim passed all 24 runs on the synthesized and final
 netlists of each layout.  The mutant check caught 26 of 30 and 20 of 20 in
 control logic; its four survivors are release 1.2's.
+
+The 1,228.8 MHz grade
+---------------------
+
+The grade runs the locked bench and cases of release 1.2.1 unchanged, with
+``+period_ns=0.813802`` on every run of its sign-off configuration, on its
+RTL (``rtl/`` as it stands), its synthesized netlist and its final netlist.
+At that period the cases keep their checks, but one PROFILE access of
+dmrs_sizes no longer lands in the cycle where the first symbol after its
+core reset ends: it misses by 7 cycles, and ``make profile-mutants`` at
+the grade's period then misses ``set_early``.
+
+A new case, ``dmrs_sizes_fast`` (``model/make_cases.py``), holds all of
+dmrs_sizes, whose first 73 operations and first 9,601 lines of input and
+expected data it repeats byte for byte, and then fills profile set 1 again,
+takes a second core reset, checks that PROFILE reads 0, waits 2 cycles,
+sends a symbol and sweeps PROFILE 0x101A with a delay of 77.  The wait and
+the delay were found by a scan with a probe copy of the sequencer (not
+kept).  At 0.813802 ns the sweep's access lands on the edge where that
+symbol ends (the probe's edge 317,922), and at 0.904224 ns it misses by 18
+cycles while the dmrs_sizes part hits, so the case catches ``set_early`` at
+both periods, in four states and from a random start in the simulator, and
+in Verilator, the sign-off's simulator.  The mutant reads the stale word
+(``PROFILE 101a read facf02ed, expected 0 or the taps fa52ffca``); the
+design reads 0 in that cycle.  Every existing case regenerates byte for
+byte, and ``model/test_model.py`` passes 24 of 24 checks and fails all 24
+under ``--fault``.
+
+The sign-off takes at most 12 bench runs, and the configuration of the
+1,105.92 MHz grade has 12, so the grade's configuration runs
+``dmrs_sizes_fast`` in the place of ``dmrs_sizes``.  No check is dropped,
+since the new case holds all of dmrs_sizes, and ``make fast-profile-mutants``
+runs dmrs_sizes too at the grade's period.
+
+``make fast-profile-mutants`` runs the eight mutants at 0.813802 ns with
+``dmrs_sizes_fast`` as the case of the symbol-end cycle
+(``PROFILE_MUTANTS_ENV`` in ``flow/fast/grade.mk``): the unmutated copy
+passed its six runs and all eight mutants were caught.  Without the new
+case the script reports ``set_early`` as missed and fails.  The 1,105.92
+MHz grade's runs and output lines are unchanged, and still catch all
+eight.  The own reset simulation of the grade runs at the grade's period
+too (``RESET_X_ENV``), so its minimum-length core reset lasts 32.6 ns.
+
+The grade's bench sign-off (lock, design, bench, coverage and mutants,
+before its layout) passed all twelve runs at 0.813802 ns: 32.201 cycles a
+RE-antenna, a symbol of 251.574 us, turnaround 289.09 us by the goal's
+formula, 100% of lines and 99.8% of branches (``rsc_reg_port.v:170``
+missed, as in the other grade), and 26 of 30 mutants, 20 of 20 of control,
+caught; the four survivors are those of the other grade, which no case in
+function mode reaches.  The whole sign-offs of run records 21 and 22 gave
+the same figures, with gate simulation 24 of 24 on both netlists.
+
+Weak points of these tests at the grade:
+
+- The symbol-end access of ``dmrs_sizes_fast`` hits one exact cycle: at a
+  wait of 2 only delays 75 to 79 hit, so a change of the RTL's latency or
+  of the bench's timing moves it, and ``make fast-profile-mutants`` then
+  reports ``set_early`` as missed.
+- A register set one cycle late is still not caught.
+- The chain test's waits are fixed in cycles at 1,105.92 MHz, so ``make
+  chain`` measures the turnaround of the 1,105.92 MHz grade only; the
+  grade's turnaround comes from the bench's symbol time through the
+  goal's formula.
