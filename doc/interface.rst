@@ -13,7 +13,7 @@ Ports
 =================  =====  =====  ==========  ====  ===============================================
 port               dir    bits   clock       edge  use
 =================  =====  =====  ==========  ====  ===============================================
-``clk_core``       in     1      \-          N     core clock, 1,105.92 MHz
+``clk_core``       in     1      \-          N     core clock, 1,105.92 or 1,228.8 MHz by grade
 ``rst_core_n``     in     1      async       N     core reset, active low
 ``clk_reg``        in     1      \-          N     register-port clock, 250 MHz
 ``rst_reg_n``      in     1      async       N     register-port reset, active low
@@ -185,8 +185,9 @@ Resets
 Each reset input is active low and asynchronous.  Inside the block both its
 assertion and its release are synchronized to its own clock.  The minimum
 length of ``rst_reg_n`` is 8 ``clk_reg`` cycles (32 ns), and that of
-``rst_core_n`` is 40 ``clk_core`` cycles (36.2 ns), because the core reset
-must also outlast the register side's synchronizer when both start together.
+``rst_core_n`` is 40 ``clk_core`` cycles (36.2 ns, or 32.6 ns in the
+1,228.8 MHz grade), because the core reset must also outlast the register
+side's synchronizer when both start together.
 
 A port's ready, valid and acknowledge outputs fall at the fourth or fifth
 rising edge after the reset input falls, and the logic behind them is reset

@@ -71,11 +71,12 @@ release 1.2, its masks, its whole sign-off against release 1.2, the DRC
 draws over the rerouted windows and the review of release 1.2, and record
 18 the release run of 1.2.1 from a clean checkout.  The rows of record 17
 give the sign-off's figures of the ECO'd layouts, which have no global
-route of their own.  Records 19 to 21 belong to the 1,228.8 MHz grade:
+route of their own.  Records 19 to 22 belong to the 1,228.8 MHz grade:
 record 19 its synthesis against release 1.2.1's, record 20 its first
-layout, whose port paths missed setup after extraction, and record 21 the
+layout, whose port paths missed setup after extraction, record 21 the
 layout with the constraints read on the wires and its whole sign-off, whose
-figures the last row gives.
+figures the last row gives, and record 22 the same layout's sign-off with
+``--record``, its own checks, views and DRC draws.
 ``signoff.csv`` holds the main figures of
 the whole runs of both configurations, which the sign-off's record check
 compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts
