@@ -480,7 +480,7 @@ the kit's cell areas (seed 0 gives the floorplan check's 10,796.9 um2
 exactly), and compared the flow's extracted hold with the sign-off's on
 every end at FF.  No layout, sign-off, simulation or timing job was run.
 F1 to F4 are the findings of the separate review of the grade's limits and
-work order, carried here with their covering tests.  K1 to K11 are this
+of the tasks of its release, carried here with their covering tests.  K1 to K11 are this
 review's.
 
 .. list-table::
