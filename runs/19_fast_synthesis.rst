@@ -41,10 +41,10 @@ flow's script writes no choice report, so the seed builds run
 sources the script unchanged and then writes the choice report.  Its seed-0
 netlists equal those of the plain script byte for byte.
 
-The counts come from ``python3 scripts/synth_classes.py COMMAND FOLDER...``
+The counts come from ``python3 tools/synth_classes.py COMMAND FOLDER...``
 with the commands ``count``, ``units``, ``lanes``, ``registers`` and
 ``seeds``.  It stops with an error on a missing, empty or contradictory
-report.  ``scripts/synth_classes_selftest.sh build/fast_synth/grade_seed0
+report.  ``tools/synth_classes_selftest.sh build/fast_synth/grade_seed0
 build/fast_synth/units_grade build/fast_synth/selftest`` shows this on
 twelve bad inputs, mostly broken copies of these two builds, and passes the
 four runs on the intact copies (16 of 16).
