@@ -76,7 +76,9 @@ record 19 its synthesis against release 1.2.1's, record 20 its first
 layout, whose port paths missed setup after extraction, record 21 the
 layout with the constraints read on the wires and its whole sign-off, whose
 figures the last row gives, and record 22 the same layout's sign-off with
-``--record``, its own checks, views and DRC draws.
+``--record``, its own checks, views and DRC draws.  Record 23 is the
+release run of release 2.0 from a clean checkout, which signs off both
+grades side by side.
 ``signoff.csv`` holds the main figures of
 the whole runs of both configurations, which the sign-off's record check
 compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts
