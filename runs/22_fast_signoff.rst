@@ -115,10 +115,14 @@ depend on the seed::
 
 225 of the 540 windows hold standard cells (``scripts/cell_windows.py`` on
 the final DEF); the others lie wholly over the macros.  The whole sign-off
-and seeds 1 to 6 passed with no violation and drew 250 different windows,
-195 of the 225 with standard cells (``scripts/drc_windows.py --split
---want``).  Each draw took 33 to 35 minutes of the deck on two threads.
-The 30 windows with standard cells that no draw reached are 22 of the
-westmost column of windows, over the port strip and its input buffers, 6
-along the pin edge of column D (x 152 to 162 um), and windows (14, 7) and
-(4, 24), by their indices on the grid.
+and seeds 1 to 15, sixteen draws, all passed with no violation and drew
+320 different windows, 210 of the 225 with standard cells
+(``scripts/drc_windows.py --split --want``).  Each draw took 27 to 35
+minutes of the deck on two threads.  The 15 windows with standard cells
+that no draw reached all lie in the westmost column of windows, over the
+port strip and its input and output buffers: (0, y) for y = 0, 2, 6, 8,
+11 to 16, 21, 22 and 24 to 26, by their indices on the grid.  The draw
+seems to pass over that column, as it passed over windows wholly over a
+macro in release 1.2.1.  Seeds 16 to 19 were started and stopped
+unfinished, for want of time before the release landed, so they give no
+result.
