@@ -32,7 +32,8 @@ PICTURE = env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
 EQUIVALENCE = eqcheck --config job.yaml
 comma := ,
-EQUIVALENCE_JOB = sed -e "s|@LIBERTY@|[$(subst ' ','$(comma) ',$(foreach file,$(LIBERTY),'$(file)'))]|" \
+# The checker runs in its own folder and refuses paths through links, so it gets each library's real path.
+EQUIVALENCE_JOB = sed -e "s|@LIBERTY@|[$(subst ' ','$(comma) ',$(foreach file,$(LIBERTY),'$(or $(realpath $(file)),$(file))'))]|" \
 	-e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml
 WITHOUT_SCAN_OUTPUTS = python3 tools/drop_ports.py scan_out
 
