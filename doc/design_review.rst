@@ -735,3 +735,166 @@ What was done on each finding, before the grade's sign-off with ``--record``:
   only where the grade needs it; the summary's worst figure stays
   misleading for ends with positive slack under the margin.
 - K11: further DRC draws of the grade are in run record 22.
+
+Release 2.0.1: the speed grade in the ID
+----------------------------------------
+
+The plan of release 2.0.1 (specification, section Release 2.0.1, and the
+interface's ID register) was reviewed by a reviewer who had no part in it
+and got the requirements and the plan alone, before the ECO was built.  R1
+to R12 are that review's findings.  E1 to E5 are the findings of the
+separate review of the release's tasks, carried here with their covering
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The testbench was still held by the lock, so any edit for the ID
+       would have failed the lock check.
+     - high
+     - The lock holds the limits alone.
+     - The sign-off's lock check, which passes with the changed bench.
+   * - E2
+     - The model and four cases expect 0x52534302 as well as the bench's
+       constant, and the reset simulation and the profile mutants built
+       from rtl/, so the grade's own runs would have tested release
+       2.0's ID.
+     - high
+     - Each place takes the grade's ID: the model and its test, the
+       grade's copies of the cases, a bench define in each design file,
+       and the own scripts read the design file.
+     - The bench on both grades (12 of 12 each), the model's test, the
+       grade's reset simulation and profile mutants (run record 24).
+   * - E3
+     - The chain's waits are cycles at 904.224 ps, which bring the SRS
+       21.4 us early at 813.802 ps.
+     - medium
+     - The case generator takes the waits as times and derives 263,040
+       and 351,360 cycles at the grade's period.
+     - The model's test of both periods' counts, and the grade's chain.
+   * - E4
+     - The hold summary lives in the flow file that every stage stamp
+       reads, so fixing it there reruns every released base.
+     - medium
+     - A report script outside the stamps reads the stages' lists of hold
+       ends again.
+     - ``make hold-ends`` and its self-test (run record 25), and the base
+       checks.
+   * - E5
+     - The project's reviewer must get the requirements and the plan
+       alone.
+     - low
+     - This review was given only those.
+     - This section.
+   * - R1
+     - One design file of the grade can't serve release 2.0's base, which
+       must rebuild from rtl/ to 0e60bb49 and c0752de3, and release 2.0.1,
+       which must read 0x12.
+     - high
+     - Not changed.  The make rules synthesize the base from rtl/, not
+       from the design file, and the base is rebuilt and checked but not
+       signed off again, as release 1.2's base under release 1.2.1.  The
+       define gives the ID's grade field alone, since the period comes
+       from ``+period_ns``.
+     - ``make netlist-check`` (0e60bb49) and the grade's base check
+       (c0752de3) after the design file names the patched copy.
+   * - R2
+     - Every V1 landing draws an M1 enclosure, so the promise that M1 is
+       unchanged is unsupported, and a mask set ordered from the prose
+       could miss a landing.
+     - high
+     - The plan drops the promise.  The masks are ordered from the mask
+       list, which names every layer that differs.
+     - The grade's mask list (run record 24).
+   * - R3
+     - The mask list accepts any metal or via, so a change on V0 or on the
+       power-only M8, M9, V7 and V8 would pass.
+     - medium
+     - The mask list fails when V0, V7, V8, M8 or M9 differs.  The metal
+       check already holds the power grid (special nets), pins, die area
+       and rows equal.  The base GDS is streamed again from the checked
+       DEF, since the GDS holds a write date and is not byte-equal.
+     - The mask list's self-test, with a shape added on M8 and on V0,
+       both failing.
+   * - R4
+     - A cross run that fails for another reason (no build, a missing
+       file) passes as proof that the bench tells 0x02 from 0x12, and no
+       cross run used the ECO'd netlist.
+     - medium
+     - A cross run counts only when the bench ran and every failure that
+       it printed is an ID read with the other grade's value.  The ECO'd
+       netlist and eight revision mutants join the runs.
+     - ``make id-cross`` with every netlist, and its failures on a cut
+       netlist, on an egress fault and on a time-out.
+   * - R5
+     - A case taken from the wrong folder, or an ID read under a mask,
+       could pass with 0x02, and a default grade code would make the
+       grade's cases equal to the 1,105.92 MHz grade's.
+     - medium
+     - The bench holds every ID read of a case to its own ID on all 32
+       bits before the case runs.  The model and the case generator take
+       the grade with no default.
+     - A grade case with the base ID, and one with a masked ID read, each
+       failing at load.
+   * - R6
+     - With B2 and B3 tied high, the arc through B1 of ``_098122_`` becomes
+       a timed path, which the plan said no path does.
+     - medium
+     - The plan names the new path, which the sign-off times.
+     - The grade's ECO cell report at SS, TT and FF (run record 24).
+   * - R7
+     - A check shared with the 1,105.92 MHz grade that holds one expected
+       value would fail one grade, and a bench without the define breaks
+       every configuration.
+     - medium
+     - Each level takes its expected values from its own ECO folder and
+       grade file.  Both design files give the define, and every
+       configuration names one of them.
+     - The spare check of release 1.2.1's layout with 0x12 and of release
+       2.0.1's with 0x02, both failing, and each with its own revision
+       passing.  The 1,105.92 MHz grade's whole sign-off in the release
+       run.
+   * - R8
+     - The grade's cases stood outside ``tests/cases``.
+     - low
+     - They stand in ``tests/cases/fast``.
+     - The model's test of both folders.
+   * - R9
+     - A host that compares ID bits 7:0 with 0x02 takes a release 2.0.1
+       part of the grade for an unknown release, and the table had no row
+       for release 2.0.1 at 1,105.92 MHz.
+     - low
+     - The interface says that a host decodes bits 3:0 and 7:4 apart, and
+       that the PROFILE rule holds from metal revision 2, and adds the row.
+     - Reading the table by the stated rule.
+   * - R10
+     - A spare check that read a bit from the cell's name would accept a
+       pair whose masters are exchanged.
+     - low
+     - Not changed.  The check holds each cell's master to its name
+       (TIEHIx1 for ``u_high``, TIELOx1 for ``u_low``).
+     - The spare check on a copy of the ECO'd DEF with bit 4's masters
+       exchanged, which fails on the revision cells.
+   * - R11
+     - A later new base of the grade from rtl/ reads grade 0 again.
+     - low
+     - The plan says that a new base must carry the patch.
+     - The grade's bench, which fails on such a netlist (the cross run on
+       release 2.0's netlist).
+   * - R12
+     - A change of routing can show in the LEF abstract.
+     - low
+     - Not changed.  The abstract of the ECO'd layout is compared with
+       release 1.2's byte for byte.
+     - ``make fast-views-grade-compare``.
+
+The review found nothing wrong with the bit arithmetic, the direction of
+the change on the pair, the chain's cycle counts or the reset's length at
+the grade's period.

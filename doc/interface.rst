@@ -100,10 +100,10 @@ address that is not listed reads 0 and ignores writes.
 ===============  =========  ======  ====================================================
 address          name       access  fields
 ===============  =========  ======  ====================================================
-0x0000           ID         RO      0x52534302 in release 1.2.1 and 0x52534301 in
-                                    releases 1.0 to 1.2, bits 31:8 0x525343, bits
-                                    7:0 revision, set by metal alone
-                                    (specification, ECO provisions)
+0x0000           ID         RO      bits 31:8 0x525343, bits 7:0 revision, set by
+                                    metal alone (specification, ECO provisions);
+                                    from release 2.0.1 bits 7:4 speed grade and
+                                    bits 3:0 metal revision (table below)
 0x0001           CONTROL    RW      bit 0 group hopping enable, bit 1 sequence hopping
                                     enable, bit 8 flush (write 1, reads 0)
 0x0002           CELL       RW      bits 8:0 N_ID, bits 20:16 delta_ss
@@ -141,9 +141,31 @@ written it since power-up.  Windowing has priority on the profile macro, so
 a PROFILE read during processing waits for at most one windowing step.  A
 PROFILE read that returns 0 does not wait.
 
+ID by release and grade:
+
+=======================  ==============  ==========
+release                  grade           ID
+=======================  ==============  ==========
+1.0 to 1.2               1,105.92 MHz    0x52534301
+1.2.1                    1,105.92 MHz    0x52534302
+2.0                      1,105.92 MHz    0x52534302
+2.0                      1,228.8 MHz     0x52534302
+2.0.1                    1,105.92 MHz    0x52534302
+2.0.1                    1,228.8 MHz     0x52534312
+=======================  ==============  ==========
+
+Bits 7:4 of ID give the speed grade, 0 for 1,105.92 MHz and 1 for
+1,228.8 MHz, and bits 3:0 the metal revision of the RTL line that both
+grades share.  Every earlier ID reads grade 0, which is right for every
+release but release 2.0's 1,228.8 MHz grade.  Releases 2.0 and 2.0.1 of
+the 1,105.92 MHz grade are release 1.2.1 itself.  A host decodes the two
+fields apart: the PROFILE rule below holds where bits 3:0 are 2 or more,
+whatever bits 7:4 read.
+
 Up to release 1.2 a PROFILE read before the first symbol has ended returns
 the profile macro's contents, which a host can't tell from taps.  A host
-that serves both releases tells them apart by the revision in ID.
+that serves both releases tells them apart by the metal revision in ID
+bits 3:0.
 
 Collisions
 ----------

@@ -696,7 +696,9 @@ Revision field
 ~~~~~~~~~~~~~~
 
 The ID register reads 0x525343 in bits 31:8 and the revision in bits 7:0,
-0x01 in release 1.2 and 0x02 in release 1.2.1.  Each revision bit comes from
+0x01 in release 1.2 and 0x02 in release 1.2.1.  From release 2.0.1 the
+revision's bits 7:4 give the speed grade and bits 3:0 the metal revision
+(section Release 2.0.1).  Each revision bit comes from
 a pair of cells of its own in ``rsc_revision``, a TIEHIx1
 (``rev_bit[i].u_high``) and a TIELOx1 (``rev_bit[i].u_low``), and is wired
 to one of them.  The other stands beside
@@ -1161,6 +1163,126 @@ channel    width     cells, 1.2   cells        density, 1.2   density
 The channel mouths stay at 40% density and the macros' pin edges at 50%,
 as in release 1.2.
 
+Release 2.0.1
+~~~~~~~~~~~~~
+
+In release 2.0 both grades read ID 0x52534302, so software can't tell
+which clock a block was closed for.  Release 2.0.1 gives the 1,228.8 MHz
+grade its own ID by a metal-only ECO on release 2.0's layout of the grade
+(commit b960960, final DEF SHA-256 c0752de3).  It keeps every base layer of
+that layout.  Nothing of the 1,105.92 MHz grade changes: its RTL,
+netlists, layouts, masks and figures stay release 1.2.1's.
+
+=========  ================================  ==========================
+bits       value                             meaning
+=========  ================================  ==========================
+31:8       0x525343                          the block, unchanged
+7:4        0 at 1,105.92 MHz, 1 at 1,228.8   the speed grade
+           MHz
+3:0        2                                 the metal revision,
+                                             unchanged
+=========  ================================  ==========================
+
+The 1,228.8 MHz grade therefore reads 0x52534312, and release 1.2.1 keeps
+0x52534302, whose grade code 0 it already reads.  The revision field goes
+from 0x02 (binary 0000 0010) to 0x12 (binary 0001 0010), so bit 4 alone
+changes, from 0 to 1.  Bit 1 stays high and every other bit stays low.
+
+In release 2.0's layout of the grade the pair ``rev_bit[4]`` stands in one
+row at y = 146.61 um, the TIELOx1 ``u_low`` at x = 144.558 um and the
+TIEHIx1 ``u_high`` at x = 145.476 um.  ``u_low`` drives net ``_029702_``
+to pins B2 and B3 of the AO332x1 ``_098122_`` at x = 144.720 um, which
+gives bit 4 of the register read multiplexer.  ``u_high``'s output H stands
+alone on net ``_037013_``.  The patch (``eco/release_2_0_1/patch.txt``) is
+the single line ``revision 0x12``, by which the ECO stage of section
+Metal-only ECO moves B2 and B3 of ``_098122_`` from ``_029702_`` to
+``_037013_``.  ``_029702_`` keeps ``u_low``'s output alone, as
+``_037013_`` did before.  No spare cell is used, and no other pin moves.
+
+The stage removes the wires of the two nets and routes them again on the
+block's signal layers (``route(signal_layers)``, M2 to M7, the router
+landing on the cells' M1 pins through V1), about 1 um of wire in the row of
+the pair.  The detailed router may also move wires of untouched nets beside
+them, on metal and vias only.  The masks to make again are those that the
+mask list reports, and the masks are ordered from that list.  V1 and M2 are
+expected among them, and M1 can be, since each V1 landing draws an M1
+enclosure, which stays inside the pin in the cell layouts seen so far.  V0
+and every layer below it, and M8, M9, V7 and V8, which carry only the power
+grid, must not differ.  Every cell, filler, tap and decap keeps its master,
+place and orientation, and the clock tree, the pins, the pin order, the
+outline and the power grid are release 2.0's.
+
+With B2 and B3 of ``_098122_`` tied low, its term B1 AND B2 AND B3 is a
+constant 0, so the timer carries no path through B1.  Once they are tied
+high the term is B1, the read select of the ID address, and the path from
+that register through B1 to the read value register becomes a timed path at
+every corner.  The sign-off times it.  Should its hold fail, a spare
+buffer of the nearest group can be put in front of B1 by metal alone.
+Otherwise the timing, slew, power and drop can move only through the
+capacitance of the rerouted wires.
+
+The RTL change is ``eco/release_2_0_1/rtl.patch``, which sets
+``REVISION`` in ``rsc_sequencer`` to 8'h12.  rtl/ stays release 1.2.1's,
+since the 1,105.92 MHz grade and release 2.0's base of the grade build from
+it.  The make rules apply the patch to a copy of rtl/ in the grade's
+release build folder, and the grade's design file names that copy.  The
+copy is synthesized with the grade's constraints and kit, and the ECO'd
+layout is signed off against it, with release 2.0's final DEF of the grade
+as the frozen start.  Release 1.2's base netlist stays a0a182b1, the
+netlist of rtl/ 1735206a, and release 2.0's netlist of the grade 0e60bb49,
+which the netlist check holds.
+
+The bench takes the expected ID from its configuration.  Each grade's
+design file gives the bench define ``RSC_SPEED_GRADE``, 0 in
+``design.json`` and 1 in ``design_fast.json``, and the bench builds the
+expected ID from 0x525343, the grade code and the metal revision 2.  The
+define sets the ID's grade field alone, since every run takes its clock
+period from ``+period_ns``.  A bench built without the define does not
+compile.  The cases that read the ID register carry its value in their
+operations (passthrough, collisions, dmrs_sizes and dmrs_sizes_fast).  The
+1,105.92 MHz grade's cases stay byte-equal in ``tests/cases``.  The
+grade's copies of the four, generated by ``model/make_cases.py`` with the
+grade's ID, stand in ``tests/cases/fast``, and a bench built for grade 1
+reads a case from there wherever it has one.  Before a case runs, the
+bench holds every read of the ID register in it to its own ID on all 32
+bits, and stops on a case that expects another ID or masks any bit, so that
+a case taken from the wrong folder fails at once.  The model and the case
+generator take the grade code with no default.  The own scripts that build
+the bench themselves, the four-state reset simulation, the profile mutants,
+the SRAM capture test and the chain test, read the RTL files and bench
+defines from the design file that they are given.
+
+The design file of the grade names the patched copy of rtl/, while the
+make rules synthesize release 2.0's base of the grade from rtl/ itself, so
+the base keeps its netlist and layout whatever the design file names.
+Release 2.0's base is rebuilt and checked, and not signed off again at the
+head, as release 1.2's base under release 1.2.1.  A later new base of the
+grade must carry this patch in its RTL, or it reads grade 0 again and
+fails the grade's bench.
+
+Cross runs show that the bench tells 0x02 from 0x12.  Each grade's bench
+must pass on its own grade's RTL and netlists and fail on the other's, and
+a run counts as failing only when the bench ran and every failure it
+printed is an ID read with the other grade's value.  The designs are both
+RTLs, release 2.0's netlist of the grade (0x52534302), the patched RTL's
+netlist and the ECO'd layout's netlist (0x52534312).  Eight revision
+mutants of the patched RTL, each with one bit of ``REVISION`` inverted,
+must each fail the grade's bench at the ID reads alone.
+
+Before the ECO runs, a base check holds the rebuilt final DEF of the grade
+to release 2.0's SHA-256, and its self-test fails on a changed DEF.  After
+it, the metal check compares the cells, places and nets of both DEFs and
+expects the two moved pins, the spare check finds every spare tied and free
+and the revision 0x12 on the cell pairs, and the mask list names each GDS
+layer that differs from release 2.0's and fails on any layer that is not
+metal or via.  Equivalence holds the ECO'd netlist to the patched RTL's
+netlist and to the patched RTL.
+
+The chain test runs on the grade too.  Its waits are times, the SRS
+214.0625 us after the slot-1 DMRS and the next subframe's DMRS 285.9375 us
+after the SRS, which are 236,736 and 316,224 cycles at 904.224 ps and
+263,040 and 351,360 cycles at 813.802 ps.
+
 RTL freeze
 ----------
 
@@ -1187,3 +1309,8 @@ PROFILE undefined before the first symbol had ended, and a host can't tell
 those contents from taps.  The change also sets the revision to 0x02, and
 keeps every base layer of release 1.2 (section ECO provisions, Release
 1.2.1).
+
+Release 2.0.1 changes no file in rtl/.  Its RTL is rtl/ with the patch of
+section Release 2.0.1, which sets the speed grade in the ID's revision
+field, and it keeps every base layer of release 2.0's layout of the
+1,228.8 MHz grade.
