@@ -56,6 +56,9 @@
       "tb/dibba_rsc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "RSC_SPEED_GRADE=0"
+    ],
     "data": [
       "tests/cases"
     ],

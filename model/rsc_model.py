@@ -93,7 +93,10 @@ REG_SYMBOLS = 0x0005
 REG_TABLE = 0x0006
 REG_ENTRY = 0x0010
 REG_PROFILE = 0x1000
-ID_VALUE = 0x52534302
+ID_BLOCK = 0x525343
+ID_METAL = 0x2
+GRADE_BASE = 0
+GRADE_FAST = 1
 
 CONTROL_GROUP_HOP = 1 << 0
 CONTROL_SEQUENCE_HOP = 1 << 1
@@ -108,6 +111,13 @@ STATUS_FRAMING = 1 << 4
 
 class CaseError(Exception):
     pass
+
+
+def id_value(grade):
+    """ID of the speed grade with this code: 0 at 1,105.92 MHz, 1 at 1,228.8 MHz."""
+    if grade not in (GRADE_BASE, GRADE_FAST):
+        raise CaseError('no speed grade %r' % (grade,))
+    return (ID_BLOCK << 8) | (grade << 4) | ID_METAL
 
 
 def round_ratio(numerator, denominator):
@@ -473,7 +483,8 @@ class Block:
     bank.  Reads whose value depends on that timing are refused while a symbol is pending.
     """
 
-    def __init__(self):
+    def __init__(self, grade):
+        self.id = id_value(grade)
         self.pending = []
         self.profile_memory = {}
         self.reset()
@@ -584,7 +595,7 @@ class Block:
 
     def _read(self, address, while_processing):
         if address == REG_ID:
-            return ID_VALUE
+            return self.id
         if address == REG_CONTROL:
             return self.control
         if address == REG_CELL:

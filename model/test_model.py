@@ -76,7 +76,7 @@ class TestUser:
 
 
 def run_block(users, slot, kind, cell, threshold=0):
-    block = model.Block()
+    block = model.Block(model.GRADE_BASE)
     block.write(model.REG_CELL, cell.n_id | (cell.delta_ss << 16))
     block.write(model.REG_CONTROL, int(cell.group_hopping) | (int(cell.sequence_hopping) << 1))
     block.write(model.REG_THRESHOLD, threshold)
@@ -278,8 +278,18 @@ def check_table(fault):
         return block.read(address, **options)[0]
 
     grid = [[(0, 0)] * model.SUBCARRIERS for _ in range(model.ANTENNAS)]
-    block = model.Block()
+    block = model.Block(model.GRADE_BASE)
     expect('ID', read(model.REG_ID), 0x52534302)
+    try:
+        model.Block(model.GRADE_BASE) if fault else model.Block()
+        refused = False
+    except TypeError:
+        refused = True
+    expect('block without a grade refused', refused, True)
+    fast = model.Block(model.GRADE_FAST)
+    expect('ID at 1,228.8 MHz', fast.read(model.REG_ID)[0], 0x52534303 if fault else 0x52534312)
+    fast.reset()
+    expect('ID at 1,228.8 MHz after a reset', fast.read(model.REG_ID)[0], 0x52534312)
     expect('reset TABLE', read(model.REG_TABLE), 0)
     block.write(model.REG_CELL, 0xFFFFFFFF)
     expect('CELL fields', read(model.REG_CELL), 0x001F01FF)
@@ -369,7 +379,7 @@ def check_profile(fault):
                 for antenna in range(model.ANTENNAS) for t in range(taps)]
 
     # before the first symbol, and while it may still be windowed
-    block = model.Block()
+    block = model.Block(model.GRADE_BASE)
     setup(block)
     first = [TestUser(rng, model.DMRS, 2, 10, 0, 0, 3, 4, cell, False),
              TestUser(rng, model.DMRS, 1, 50, 0, 5, 12, 4, cell, False)]
@@ -426,22 +436,58 @@ def read_words(path):
         return [int(line, 16) for line in handle if line.strip() and not line.startswith('//')]
 
 
+def reads_id(words):
+    return any(word >> 32 == (make_cases.OP_READ << 24) | model.REG_ID for word in words)
+
+
 def check_cases(fault):
     stale = []
-    for builder in make_cases.SIGNOFF:
-        case = builder()
-        case.block.settle()
-        case.op(make_cases.OP_END)
-        folder = os.path.join(make_cases.ROOT, 'tests', 'cases', case.name)
-        for filename, words in (('ops.hex', case.ops), ('input.hex', case.inputs), ('expect.hex', case.expected)):
-            path = os.path.join(folder, filename)
-            stored = read_words(path) if os.path.exists(path) else None
-            if fault and stored and filename == 'expect.hex':
-                stored[-1] ^= 1
-            if stored != words:
-                stale.append('%s/%s' % (case.name, filename))
-    report('cases', not stale, '%d committed cases match the generator%s'
-           % (len(make_cases.SIGNOFF), ', stale: ' + ' '.join(stale) if stale else ''))
+    count = 0
+    for grade, builders in make_cases.SIGNOFF.items():
+        folder = os.path.join(make_cases.ROOT, make_cases.FOLDERS[grade])
+        names = [builder.__name__ for builder in builders]
+
+        # Another grade's folder inside this one holds cases, and is none itself.
+        nested = set()
+        for other in make_cases.FOLDERS.values():
+            parent, name = os.path.split(other)
+            if parent == make_cases.FOLDERS[grade] and not fault:
+                nested.add(name)
+        for name in sorted(set(os.listdir(folder)) - set(names) - nested):
+            stale.append('%s/%s not generated' % (make_cases.FOLDERS[grade], name))
+        for builder in builders:
+            case = builder(grade)
+            case.block.settle()
+            case.op(make_cases.OP_END)
+            count += 1
+            for filename, words in (('ops.hex', case.ops), ('input.hex', case.inputs), ('expect.hex', case.expected)):
+                path = os.path.join(folder, case.name, filename)
+                stored = read_words(path) if os.path.exists(path) else None
+                if fault and stored and filename == 'expect.hex':
+                    stored[-1] ^= 1
+                if stored != words:
+                    stale.append('%s/%s/%s' % (make_cases.FOLDERS[grade], case.name, filename))
+
+    # A case that a grade takes from the other grade's folder must not read ID.
+    shared = [builder for builder in make_cases.SIGNOFF[model.GRADE_BASE]
+              if builder not in make_cases.SIGNOFF[model.GRADE_FAST]]
+    if fault:
+        shared.append(make_cases.passthrough)
+    for builder in shared:
+        if reads_id(builder(model.GRADE_BASE).ops):
+            stale.append('%s reads ID but has no copy for 1,228.8 MHz' % builder.__name__)
+    report('cases', not stale, '%d committed cases of both grades match the generator, %d shared cases read no ID%s'
+           % (count, len(shared), ', stale: ' + ' '.join(stale) if stale else ''))
+
+
+def check_chain(fault):
+    wanted = {0.904224: (236736, 316224), 0.813802: (263040, 351360)}
+    if fault:
+        wanted[0.813802] = (236736, 316224)
+    counts = {period: make_cases.chain_cycles(period) for period in wanted}
+    passed = counts == wanted
+    report('chain', passed, 'waits of 214.0625 us and 285.9375 us: '
+           + ', '.join('%d and %d cycles at %s ns' % (counts[period] + (period,)) for period in sorted(counts)))
 
 
 def main():
@@ -461,6 +507,7 @@ def main():
     check_span(arguments.fault)
     check_overlap(arguments.fault)
     check_cases(arguments.fault)
+    check_chain(arguments.fault)
 
     passed = sum(results)
     failed = len(results) - passed

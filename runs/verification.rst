@@ -287,3 +287,77 @@ Weak points of these tests at the grade:
   chain`` measures the turnaround of the 1,105.92 MHz grade only; the
   grade's turnaround comes from the bench's symbol time through the
   goal's formula.
+
+Release 2.0.1: the grade in the ID
+----------------------------------
+
+The bench takes its expected ID from the define ``RSC_SPEED_GRADE`` in each
+grade's design file and builds it as 0x525343, the grade code and the
+metal revision 2.  A bench built without the define stops at the macro.
+Before a case runs, the bench holds every read of the ID register in the
+case's operations to its own ID on all 32 bits.  A copy of the grade's
+passthrough case with the 1,105.92 MHz grade's ID failed at load under
+grade 1 (``case ... op 0 reads ID 52534302, the bench's ID is 52534312``),
+as did one with the ID read under the mask 00ffffff.  The grade reads its
+copies of passthrough, collisions, dmrs_sizes and dmrs_sizes_fast from
+``tests/cases/fast`` and the other cases from ``tests/cases``.
+``model/make_cases.py --grade 0`` writes ``tests/cases`` again byte for
+byte and ``--grade fast`` the grade's folder, and ``model/test_model.py``
+passes 25 of 25 checks and fails all 25 under ``--fault``.
+
+``make fast-id-cross`` (``scripts/id_cross.sh``) runs each grade's bench on
+passthrough.  A run that must fail counts only when the bench ran and every
+failure that it printed is an ID read with the other grade's value, and
+each such run printed exactly that:
+
+==========================================  ==========  ============  ============
+design                                      reads       1,105.92 MHz  1,228.8 MHz
+                                                        bench         bench
+==========================================  ==========  ============  ============
+``rtl/``                                    0x52534302  pass          fails at ID
+the patched copy of ``rtl/``                0x52534312  fails at ID   pass
+release 2.0's netlist of the grade          0x52534302  pass          fails at ID
+the patched RTL's netlist                   0x52534312  fails at ID   pass
+the ECO'd layout's netlist                  0x52534312  fails at ID   pass
+==========================================  ==========  ============  ============
+
+Eight revision mutants of the patched RTL, each with one bit of
+``REVISION`` inverted (0x13, 0x10, 0x16, 0x1a, 0x02, 0x32, 0x52 and 0x92),
+each failed the grade's bench on passthrough and on collisions at the ID
+reads alone.  The script was seen to fail on a cut netlist, on a design
+whose egress also fails, and on a time-out of 2 s.
+
+Both grades' bench checks (``signoff run ... --only lock,design,bench``)
+passed 12 of 12 runs, with 279.526 and 251.574 us for the symbol.  The
+grade's profile mutants (``make fast-profile-mutants``, on the patched RTL
+at 0.813802 ns) and the 1,105.92 MHz grade's both caught 8 of 8, and the
+1,105.92 MHz grade's output lines are unchanged.  The grade's four-state
+reset simulation on the ECO'd netlist passed 16 of 16 at the grade's
+period, and the SRAM capture test passed on the 1,105.92 MHz grade as
+before.
+
+The chain takes its waits as times, 214.0625 us from the slot-1 DMRS to
+the SRS and 285.9375 us from the SRS to the next DMRS, which the case
+generator gives as 236,736 and 316,224 cycles at 904.224 ps and 263,040 and
+351,360 at 813.802 ps (the model's test checks both).  ``make fast-chain``
+runs the grade's chain on the patched RTL in its own work folder:
+
+============================  ===========  ===========
+figure                        1,105.92 MHz 1,228.8 MHz
+============================  ===========  ===========
+workload T                    279.526 us   251.574 us
+slot-1 DMRS turnaround        279.526 us   251.574 us
+SRS turnaround                344.986 us   289.081 us
+next DMRS turnaround          338.570 us   254.714 us
+max(T, 2T - 214.0625,         344.990 us   289.086 us
+3T - 500)
+============================  ===========  ===========
+
+Both pass the 360 us bound, and the 1,105.92 MHz grade's figures equal
+those before the change.
+
+Weak points: 8 of the 12 bench runs read the ID (workload, srs, hopping,
+overlap and the core-reset run do not).  The folder rule for the grade's
+cases is written twice, in the bench and in ``scripts/bench_design.py``.
+``scripts/id_cross.sh`` judges the bench's failure lines by their wording,
+so a change of that wording makes it fail rather than pass.

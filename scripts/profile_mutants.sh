@@ -7,19 +7,26 @@ cd "$root"
 
 test -n "${SIMULATE:-}" || { echo "profile mutants: SIMULATE is not set"; exit 1; }
 test -n "${RANDOM_START:-}" || { echo "profile mutants: RANDOM_START is not set"; exit 1; }
+design_file=${DESIGN:-design.json}
+test -f "$design_file" || { echo "profile mutants: no design file $design_file"; exit 1; }
 # A speed grade gives its clk_core period, which every run then takes, and the case that puts a PROFILE access in the
 # symbol's last cycle at that period.
 period=${PERIOD_NS:+"+period_ns=$PERIOD_NS"}
 edge=${EDGE_CASE:-dmrs_sizes}
-test -d "tests/cases/$edge" || { echo "profile mutants: no case $edge"; exit 1; }
+edge_folder=$(python3 scripts/bench_design.py "$design_file" case "$edge")
+test -f "$edge_folder/ops.hex" || { echo "profile mutants: no case $edge"; exit 1; }
 rm -rf "$out"
-mkdir -p "$out"
+mkdir -p "$out/rtl"
 
 # designs
-cp -r rtl "$out/rtl"
+python3 scripts/bench_design.py "$design_file" files > "$out/files.txt"
+cp $(cat "$out/files.txt") "$out/rtl/"
 sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" tests/models/ICGx2_ASAP7_75t_R.v > "$out/ICGx8DC_ASAP7_75t_R.v"
 models="tests/models/ICGx2_ASAP7_75t_R.v $out/ICGx8DC_ASAP7_75t_R.v tests/models/TIEHIx1_ASAP7_75t_R.v tests/models/TIELOx1_ASAP7_75t_R.v tests/models/fakeram7_256x256.v"
-echo "$out"/rtl/*.v $models | tr ' ' '\n' > "$out/good.f"
+{
+    python3 scripts/bench_design.py "$design_file" defines
+    echo "$out"/rtl/*.v $models | tr ' ' '\n'
+} > "$out/good.f"
 
 # Each mutant is a copy of the sequencer with one change to profile_filled, and the copy must differ.
 mutate() {

@@ -9,7 +9,8 @@ cd "$root"
 
 test -n "${SIMULATE:-}" || { echo "reset x: SIMULATE is not set"; exit 1; }
 test -n "${RANDOM_START:-}" || { echo "reset x: RANDOM_START is not set"; exit 1; }
-test -n "${RTL:-}" || { echo "reset x: RTL is not set"; exit 1; }
+design=${DESIGN:-design.json}
+test -f "$design" || { echo "reset x: no design file $design"; exit 1; }
 test -f "$netlist" || { echo "reset x: no netlist $netlist"; exit 1; }
 seeds=${SEEDS:-1 2 3}
 # A speed grade gives its clk_core period, which every run then takes.
@@ -18,9 +19,10 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # designs
-for file in $RTL; do
-    echo "$file"
-done > "$out/rtl.f"
+# Both designs take the bench defines of the design file, and the RTL design its files.
+python3 scripts/bench_design.py "$design" defines > "$out/defines.f"
+cp "$out/defines.f" "$out/rtl.f"
+python3 scripts/bench_design.py "$design" files >> "$out/rtl.f"
 echo "$root/tests/models/ICGx2_ASAP7_75t_R.v" >> "$out/rtl.f"
 sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" "$root/tests/models/ICGx2_ASAP7_75t_R.v" > "$out/ICGx8DC_ASAP7_75t_R.v"
 echo "$out/ICGx8DC_ASAP7_75t_R.v" >> "$out/rtl.f"
@@ -28,7 +30,7 @@ echo "$root/tests/models/fakeram7_256x256.v" >> "$out/rtl.f"
 echo "$root/tests/models/TIEHIx1_ASAP7_75t_R.v" >> "$out/rtl.f"
 echo "$root/tests/models/TIELOx1_ASAP7_75t_R.v" >> "$out/rtl.f"
 sh "$root/scripts/netlist_models.sh" "$netlist" "$out/models" "$@"
-cp "$out/models/models.f" "$out/netlist.f"
+cat "$out/defines.f" "$out/models/models.f" > "$out/netlist.f"
 echo "$netlist" >> "$out/netlist.f"
 
 # runs

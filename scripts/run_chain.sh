@@ -3,19 +3,23 @@ set -e
 cd "$(dirname "$0")/.."
 
 test -n "${SIMULATE:-}" || { echo "chain: SIMULATE is not set"; exit 1; }
-work=build/chain
-period=0.904224
+design=${DESIGN:-design.json}
+test -f "$design" || { echo "chain: no design file $design"; exit 1; }
+work=${WORK:-build/chain}
+period=${PERIOD_NS:-0.904224}
 limit_us=360
 rm -rf $work
 mkdir -p $work
 
 # case
-python3 model/make_cases.py --out $work/cases chain
+grade=$(python3 scripts/bench_design.py "$design" grade)
+python3 model/make_cases.py --grade $grade --out $work/cases --period-ns $period chain
 
 # bench
 sed "s/ICGx2_ASAP7_75t_R/ICGx8DC_ASAP7_75t_R/" tests/models/ICGx2_ASAP7_75t_R.v > $work/ICGx8DC_ASAP7_75t_R.v
 {
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+    python3 scripts/bench_design.py "$design" defines
+    python3 scripts/bench_design.py "$design" files
     ls tests/models/*.v
     echo $work/ICGx8DC_ASAP7_75t_R.v
     echo tb/dibba_rsc_tb.sv

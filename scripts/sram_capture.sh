@@ -6,9 +6,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 test -n "${SIMULATE:-}" || { echo "sram capture: SIMULATE is not set"; exit 1; }
-test -n "${RTL:-}" || { echo "sram capture: RTL is not set"; exit 1; }
+design=${DESIGN:-design.json}
+test -f "$design" || { echo "sram capture: no design file $design"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
+python3 scripts/bench_design.py "$design" defines > "$out/defines.f"
+python3 scripts/bench_design.py "$design" files > "$out/files.txt"
+buffer=$(grep '/rsc_symbol_buffer\.v$' "$out/files.txt")
+window=$(grep '/rsc_window\.v$' "$out/files.txt")
 
 # designs
 # The RTL as written must pass.  Two broken copies take the read data a cycle late, the symbol buffer's columns
@@ -18,17 +23,17 @@ models="tests/models/ICGx2_ASAP7_75t_R.v $out/ICGx8DC_ASAP7_75t_R.v tests/models
 sed -e 's/^        reg \[COUNT-1:0\] selected;/&\n        reg [COUNT-1:0] selected_late;/' \
     -e 's/^                selected <= enable & {COUNT{~write}};/                selected_late <= enable \& {COUNT{~write}};\n                selected <= selected_late;/' \
     -e 's/^                selected <= {COUNT{1.b0}};/&\n                selected_late <= {COUNT{1'"'"'b0}};/' \
-    rtl/rsc_symbol_buffer.v > "$out/rsc_symbol_buffer_late.v"
-sed "s/^localparam \[1:0\] READ_DATA = 2'd2;/localparam [1:0] READ_DATA = 2'd3;/" rtl/rsc_window.v > "$out/rsc_window_late.v"
-for file in rsc_symbol_buffer rsc_window; do
-    if cmp -s "rtl/$file.v" "$out/${file}_late.v"; then
+    "$buffer" > "$out/rsc_symbol_buffer_late.v"
+sed "s/^localparam \[1:0\] READ_DATA = 2'd2;/localparam [1:0] READ_DATA = 2'd3;/" "$window" > "$out/rsc_window_late.v"
+for file in "$buffer" "$window"; do
+    if cmp -s "$file" "$out/$(basename "$file" .v)_late.v"; then
         echo "sram capture: the broken copy of $file is unchanged"
         exit 1
     fi
 done
-echo $RTL $models | tr ' ' '\n' > "$out/good.f"
-echo $RTL $models | tr ' ' '\n' | sed "s|^rtl/rsc_symbol_buffer.v$|$out/rsc_symbol_buffer_late.v|" > "$out/columns_late.f"
-echo $RTL $models | tr ' ' '\n' | sed "s|^rtl/rsc_window.v$|$out/rsc_window_late.v|" > "$out/profile_late.f"
+{ cat "$out/defines.f" "$out/files.txt"; echo $models | tr ' ' '\n'; } > "$out/good.f"
+sed "s|^$buffer$|$out/rsc_symbol_buffer_late.v|" "$out/good.f" > "$out/columns_late.f"
+sed "s|^$window$|$out/rsc_window_late.v|" "$out/good.f" > "$out/profile_late.f"
 
 # runs
 # The pass-through case reads every RE once in each pass; the collisions case has tap passes and profile reads.

@@ -16,7 +16,10 @@ module dibba_rsc_tb;
   localparam real REG_PHASE = 1.301;
   localparam real REG_RESET_DELAY = 0.5;
   localparam real CORE_RESET_DELAY = 0.1;
-  localparam [31:0] ID_VALUE = 32'h52534302;
+  // The speed grade's code comes from the design file's bench defines and has no default, so that a bench built
+  // without it stops at the macro.
+  localparam [3:0] SPEED_GRADE = `RSC_SPEED_GRADE;
+  localparam [31:0] ID_VALUE = {24'h525343, SPEED_GRADE, 4'h2};
   localparam [63:0] OPS_FILL = 64'hee00_0000_0000_0000;
   localparam [127:0] WORD_FILL = 128'h0bad_f111_0bad_f111_0bad_f111_0bad_f111;
 
@@ -192,6 +195,20 @@ module dibba_rsc_tb;
     if ($value$plusargs("period_ns=%f", period)) begin
     end
     period_from_plusargs = period;
+  endfunction
+
+  // At a grade other than 0 a case is taken from tests/cases/fast when that folder holds it, as it does each case that
+  // reads ID, with the grade's ID, and otherwise from tests/cases.
+  function automatic string case_folder(input string name);
+    integer handle;
+    case_folder = {"tests/cases/", name};
+    if (SPEED_GRADE != 4'd0) begin
+      handle = $fopen({"tests/cases/fast/", name, "/ops.hex"}, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        case_folder = {"tests/cases/fast/", name};
+      end
+    end
   endfunction
 
   // The verdict is printed once, because a process goes on after $finish until its time step ends.
@@ -660,6 +677,18 @@ module dibba_rsc_tb;
       finish_bench();
     end
     for (i = 0; i < MAX_OPS && ops[i] !== OPS_FILL; i = i + 1) begin
+      // The bench checks each ID read against its own ID in full, so a case that expects another stops here. That
+      // catches a case of the other grade, and a shared case that stands in for a missing grade copy.
+      if (ops[i][63:56] == 8'h05 && ops[i][47:32] == ADDRESS_ID && ops[i][31:0] !== ID_VALUE) begin
+        fail($sformatf("case %s op %0d reads ID %h, the bench's ID is %h", case_dir, i, ops[i][31:0], ID_VALUE));
+        finish_bench();
+      end
+      if (ops[i][63:56] == 8'h07 && ops[i][47:32] == ADDRESS_ID && (ops[i][31:0] !== 32'hffffffff ||
+          ops[i + 1][31:0] !== ID_VALUE)) begin
+        fail($sformatf("case %s op %0d reads ID %h under mask %h, the bench's ID is %h under mask ffffffff", case_dir, i,
+                       ops[i + 1][31:0], ops[i][31:0], ID_VALUE));
+        finish_bench();
+      end
       if (ops[i][63:56] == 8'h03) begin
         if (case_symbols < MAX_SYMBOLS)
           case_code[case_symbols] = ops[i][5:0];
@@ -723,7 +752,9 @@ module dibba_rsc_tb;
         8'h05: begin
           @(negedge clk_reg);
           reg_access(1'b0, op[47:32], 32'd0, 1'b0, read_data, done);
-          if (read_data !== op[31:0])
+          if (op[47:32] == ADDRESS_ID && read_data !== ID_VALUE)
+            fail($sformatf("op %0d: register %h read %h, expected %h", pc - 1, op[47:32], read_data, ID_VALUE));
+          else if (op[47:32] != ADDRESS_ID && read_data !== op[31:0])
             fail($sformatf("op %0d: register %h read %h, expected %h", pc - 1, op[47:32], read_data, op[31:0]));
         end
         8'h06: begin
@@ -736,7 +767,9 @@ module dibba_rsc_tb;
             fail($sformatf("op %0d: masked read is not followed by a data word", pc - 2));
           @(negedge clk_reg);
           reg_access(1'b0, op[47:32], 32'd0, 1'b0, read_data, done);
-          if ((read_data & op[31:0]) !== (compare[31:0] & op[31:0]))
+          if (op[47:32] == ADDRESS_ID && read_data !== ID_VALUE)
+            fail($sformatf("op %0d: register %h read %h, expected %h", pc - 2, op[47:32], read_data, ID_VALUE));
+          else if (op[47:32] != ADDRESS_ID && (read_data & op[31:0]) !== (compare[31:0] & op[31:0]))
             fail($sformatf("op %0d: register %h read %h, expected %h under mask %h", pc - 2, op[47:32], read_data, compare[31:0], op[31:0]));
         end
         8'h08: begin
@@ -1282,7 +1315,7 @@ module dibba_rsc_tb;
       if (test_name == "")
         test_name = case_dir;
     end else begin
-      case_dir = {"tests/cases/", test_name};
+      case_dir = case_folder(test_name);
     end
     if ($value$plusargs("reset=%s", reset_mode)) begin
     end
@@ -1342,7 +1375,8 @@ module dibba_rsc_tb;
       finish_bench();
     end
     load_case();
-    $display("run: test %s reset %s stall %0d seed %0d clk_core %0.6f ns", test_name, reset_mode, stall, seed, core_period);
+    $display("run: test %s from %s reset %s stall %0d seed %0d clk_core %0.6f ns ID %h", test_name, case_dir, reset_mode,
+             stall, seed, core_period, ID_VALUE);
 
     if (reset_mode == "none") begin
       initial_reset(48, 16);
