@@ -23,8 +23,9 @@ final                           +10.6      0         +9.7       80,795  12,329.7
 Reading the constraints again after the tree changed nothing there; on the
 global routes it took the worst end from -7.1 to +8.7 ps with 150 fewer
 cells, and every port path met.  The extracted hold stage found 2 ends
-under its 6 ps margin and padded every end under it: 1,414 buffers and 105
-resized cells (1,519 changed cells), 3,024 nets routed
+under its 6 ps margin and added 1,414 buffers and 105 resized cells (1,519
+changed cells; run record 25 shows that 1,407 of the ends padded were
+already over the margin), 3,024 nets routed
 again, detailed routing clean, setup 0.3 ps lower.  The first global route
 again left 3 edges one track over on M6.
 

@@ -16,7 +16,7 @@ def grade(design):
     sys.exit('bench design: the bench defines no RSC_SPEED_GRADE')
 
 
-# The bench takes a case from the grade's folder when that folder holds it, and from the shared one otherwise.
+# The bench takes a case from the grade's folder when that folder holds it, and from tests/cases otherwise.
 def case_folder(design, name):
     if os.path.join(CASES, name) == FAST_CASES:
         sys.exit('bench design: %s holds the cases of a grade and is no case' % FAST_CASES)
