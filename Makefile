@@ -26,6 +26,11 @@ GRADE_STAGES :=
 MASK_LIST_ARGS :=
 PROFILE_MUTANTS_ENV :=
 RESET_X_ENV :=
+# the design file, whose RTL and bench defines the own benches take
+DESIGN_FILE := design.json
+CHAIN_ENV := WORK=build/chain
+ECO_CELLS_ENV :=
+HOLD_ENDS_GRADE :=
 SPARES_PATCH_ARGS = --patch $(RELEASE_ECO)/patch.txt
 METAL_CHECK_ARGS = --expect-connections $(RELEASE_ECO)/connections.txt
 # the stock kit, from which a kit release is made
@@ -69,7 +74,7 @@ BASE_RTL := $(addprefix $(BUILD)/base/,$(RTL))
 
 # release 1.2.1's builds, named here because rules below take them as prerequisites, which make expands when it reads
 # the rule
-RELEASE_REVISION := 0x02
+RELEASE_REVISION ?= 0x02
 RELEASE_BUILD ?= build/$(TOP)_1_2_1
 RELEASE_ECO_BUILD ?= build/$(TOP)_eco_1_2_1
 RELEASE_SYNTH_DIR := $(RELEASE_BUILD)/synth
@@ -205,24 +210,24 @@ floorplan-check: $(PLACED_DEF)
 # equivalence
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder and reads
 # copies one folder below. The scan outputs, which the RTL ties low, are taken off both designs.
-# $(1) name, $(2) netlist
+# $(1) name, $(2) netlist, $(3) RTL, $(4) synthesis folder of the RTL, whose stages guide the proof
 define equivalence
-$(STAMPS)/$(1): FORCE $(2) $(SYNTH_NETLIST)
-	$$(call stamp,$$(SYNTH_RTL) $(2) $$(SYNTH_NETLIST) tools/equivalence.yaml tools/drop_ports.py,$$(REFERENCE_WITHOUT_SCAN) $$(EQUIVALENCE_JOB) $$(EQUIVALENCE) $$(EQUIVALENCE_VERSION))
+$(STAMPS)/$(1): FORCE $(2) $(4)/$(TOP).v $(3)
+	$$(call stamp,$(3) $(2) $(4)/$(TOP).v tools/equivalence.yaml tools/drop_ports.py,$$(REFERENCE_WITHOUT_SCAN) $$(EQUIVALENCE_JOB) $$(EQUIVALENCE) $$(EQUIVALENCE_VERSION))
 
 $(BUILD)/$(1)/equivalent: $(STAMPS)/$(1)
 	rm -rf $(BUILD)/$(1)
 	mkdir -p $(BUILD)/$(1)/in
-	$$(REFERENCE_WITHOUT_SCAN) --findings $(BUILD)/$(1)/in/reference.findings -o $(BUILD)/$(1)/in/reference.v $$(SYNTH_RTL)
+	$$(REFERENCE_WITHOUT_SCAN) --findings $(BUILD)/$(1)/in/reference.findings -o $(BUILD)/$(1)/in/reference.v $(3)
 	$$(WITHOUT_SCAN_OUTPUTS) < $(2) > $(BUILD)/$(1)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(BUILD)/$(1)/in/stages
+	cp -r $(4)/stages $(BUILD)/$(1)/in/stages
 	$$(EQUIVALENCE_JOB) > $(BUILD)/$(1)/job.yaml
 	cd "$$$$(realpath $(BUILD)/$(1))" && $$(EQUIVALENCE)
 	touch $$@
 endef
 
-$(eval $(call equivalence,equivalence,$(PLACED_NETLIST)))
-$(eval $(call equivalence,equivalence_synth,$(SYNTH_NETLIST)))
+$(eval $(call equivalence,equivalence,$(PLACED_NETLIST),$(SYNTH_RTL),$(SYNTH_DIR)))
+$(eval $(call equivalence,equivalence_synth,$(SYNTH_NETLIST),$(SYNTH_RTL),$(SYNTH_DIR)))
 
 equivalence: $(BUILD)/equivalence/equivalent
 equivalence-synth: $(BUILD)/equivalence_synth/equivalent
@@ -241,9 +246,9 @@ sram-gate:
 
 # Each capture of SRAM read data in the top-level bench, on the RTL and on two copies that take it a cycle late.
 sram-capture:
-	env SIMULATE="$(SIMULATE)" RTL="$(RTL)" sh scripts/sram_capture.sh $(BUILD)/sram_capture
+	env SIMULATE="$(SIMULATE)" DESIGN=$(DESIGN_FILE) sh scripts/sram_capture.sh $(BUILD)/sram_capture
 
-ci: model-check chain bench sram-gate sram-capture profile-mutants place equivalence early floorplan-check \
+ci: model-check chain bench sram-gate sram-capture profile-mutants id-cross place equivalence early floorplan-check \
 	netlist-check fast-ci-grade
 
 # The whole sign-off runs the model checks and the turnaround test, rebuilds release 1.2's two base layouts from the
@@ -252,8 +257,8 @@ ci: model-check chain bench sram-gate sram-capture profile-mutants place equival
 # step failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS ?= model-check chain profile-mutants base-check signoff-release own-checks signoff-eco own-checks-eco \
-	views-base views views-eco views-compare
+SIGNOFF_STEPS ?= model-check chain profile-mutants base-check hold-ends signoff-release own-checks signoff-eco own-checks-eco \
+	equivalence-release views-base views views-eco views-compare
 .PHONY: signoff-release own-checks-eco signoff-steps
 signoff-steps:
 	failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -301,8 +306,8 @@ scan-shift$(1): $(2)/$(3).v
 	env SIMULATE="$$(SIMULATE)" sh scripts/scan_shift.sh $(2)/$(3).v $$(CHAIN_REPORT) $(2)/scan_shift \
 		$$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
 
-reset-x$(1): $(2)/$(3).v
-	env SIMULATE="$$(SIMULATE)" RANDOM_START="$$(RANDOM_START)" RTL="$$(RTL)" $$(RESET_X_ENV) sh scripts/reset_x.sh \
+reset-x$(1): $(2)/$(3).v $$(RELEASE_RTL)
+	env SIMULATE="$$(SIMULATE)" RANDOM_START="$$(RANDOM_START)" DESIGN=$$(DESIGN_FILE) $$(RESET_X_ENV) sh scripts/reset_x.sh \
 		$(2)/reset_x \
 		$(2)/$(3).v $$(patsubst $$(PLATFORM_DIR)/%,$(5)/%,$$(CELL_LIBERTY))
 
@@ -336,7 +341,8 @@ eco-cells$(1): $(2)/$(3).odb
 		tag=$$$$(echo $$$$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/'); \
 		env $$(if $$(GRADE_ENV),$$(GRADE_ENV) )BUILD=$(2) PLATFORM_DIR=$(5) THREADS=$$(THREADS) SDC=$$(FUNC_SDC) STAGE=$(3) \
 			CORNER=$$$$corner \
-			SPEF=$(7)/parasitics/$$$$tag.spef PATCH=$$(RELEASE_ECO)/patch.txt REPORT=$(2)/reports/eco_cells_$$$$tag.rpt \
+			SPEF=$(7)/parasitics/$$$$tag.spef PATCH=$$(RELEASE_ECO)/patch.txt $$(ECO_CELLS_ENV) \
+			REPORT=$(2)/reports/eco_cells_$$$$tag.rpt \
 			$$(LAYOUT) -log $(2)/logs/eco_cells_$$$$tag.log flow/report_eco_cells.tcl || exit 1; \
 	done
 
@@ -440,15 +446,32 @@ check-eco: $(ECO_BUILD)/reports/check_eco.rpt
 # is applied to both layouts of release 1.2, the block's own and the kit-update ECO, and each ECO'd layout is signed
 # off against the netlist of rtl/ with its own base's layers kept.
 
-$(RELEASE_BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc $(SDC_HELPER),LANES=$(LANES) $(SYNTHESIZE) \
-		$(SYNTHESIS_VERSION))
+# A release whose RTL patch is not yet in rtl/ takes rtl/ with the patch applied, in a copy in its build folder.
+RELEASE_RTL ?= $(RTL)
+RELEASE_SYNTH_ENV ?=
+ifneq ($(RELEASE_RTL),$(RTL))
+$(RELEASE_BUILD)/stamps/rtl: FORCE
+	$(call stamp,$(RTL) $(RELEASE_ECO)/rtl.patch,)
+
+$(RELEASE_RTL) &: $(RELEASE_BUILD)/stamps/rtl
+	rm -rf $(RELEASE_BUILD)/rtl
+	mkdir -p $(RELEASE_BUILD)/rtl
+	cp $(RTL) $(RELEASE_BUILD)/rtl/
+	patch -s -d $(RELEASE_BUILD) -p1 < $(RELEASE_ECO)/rtl.patch
+endif
+
+.PHONY: release-rtl
+release-rtl: $(RELEASE_RTL)
+
+$(RELEASE_BUILD)/stamps/synth: FORCE $(RELEASE_RTL)
+	$(call stamp,$(RELEASE_RTL) tools/synth.tcl $(FUNC_SDC) $(SDC_HELPER)$(if $(GRADE), $(GRADE_SYNTH_FILES)),$(if \
+		$(RELEASE_SYNTH_ENV),$(RELEASE_SYNTH_ENV) )LANES=$(LANES) $(SYNTHESIZE) $(SYNTHESIS_VERSION))
 
 $(RELEASE_SYNTH): $(RELEASE_BUILD)/stamps/synth
 	rm -rf $(RELEASE_SYNTH_DIR)
 	mkdir -p $(RELEASE_SYNTH_DIR)
-	env SYNTH_DIR=$(RELEASE_SYNTH_DIR) LANES=$(LANES) THREADS=$(THREADS) $(SYNTHESIZE) $(RTL) \
-		> $(RELEASE_SYNTH_DIR)/synth.log 2>&1
+	env $(if $(RELEASE_SYNTH_ENV),$(RELEASE_SYNTH_ENV) )SYNTH_DIR=$(RELEASE_SYNTH_DIR) LANES=$(LANES) THREADS=$(THREADS) \
+		$(SYNTHESIZE) $(RELEASE_RTL) > $(RELEASE_SYNTH_DIR)/synth.log 2>&1
 
 # $(1) suffix of the targets, $(2) build folder, $(3) base database, $(4) base DEF, $(5) base GDS, $(6) kit
 define metal_eco
@@ -496,18 +519,37 @@ ifeq ($(GRADE),)
 $(eval $(call metal_eco,-eco,$(RELEASE_ECO_BUILD),$(ECO_BUILD)/1_kit_eco.odb,$(ECO_DEF),$(ECO_GDS),$(KIT_ECO)))
 endif
 
+# The sign-off proves each ECO'd layout against the release's netlist, and that netlist against the release's RTL only
+# in part, with random runs for the rest. These prove the release's netlist and each ECO'd netlist against its RTL.
+$(eval $(call equivalence,equivalence_release_synth,$(RELEASE_SYNTH),$(RELEASE_RTL),$(RELEASE_SYNTH_DIR)))
+$(eval $(call equivalence,equivalence_release,$(RELEASE_BUILD)/3_metal_eco.v,$(RELEASE_RTL),$(RELEASE_SYNTH_DIR)))
+ifeq ($(GRADE),)
+$(eval $(call equivalence,equivalence_release_eco,$(RELEASE_ECO_BUILD)/3_metal_eco.v,$(RELEASE_RTL),$(RELEASE_SYNTH_DIR)))
+endif
+
+.PHONY: equivalence-release
+equivalence-release:
+	failed=0; for proof in equivalence_release_synth equivalence_release $(if $(GRADE),,equivalence_release_eco); do \
+		$(MAKE) --no-print-directory $(BUILD)/$$proof/equivalent || failed=1; \
+		python3 tools/equivalence_summary.py $(BUILD)/$$proof || failed=1; \
+	done; \
+	exit $$failed
+
 RELEASE_ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff-eco: $(RELEASE_ECO_GDS) $(RELEASE_ECO_DEF) $(RELEASE_SYNTH) $(ECO_DEF)
 	signoff run $(RELEASE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# The base layouts must be release 1.2's, to the byte, or the ECO's masks would not fit the base masks made.
+# The base layouts must be the base release's, to the byte, or the ECO's masks would not fit the base masks made.
+BASE_RELEASE ?= 1.2
+BASE_LAYOUTS ?= $(TOP)=$(FINAL_DEF) $(TOP)_eco=$(ECO_DEF)
+BASE_DEFS = $(foreach pair,$(BASE_LAYOUTS),$(lastword $(subst =, ,$(pair))))
 .PHONY: base-check base-check-selftest
-base-check: $(FINAL_DEF) $(ECO_DEF)
-	sh scripts/check_base.sh $(RELEASE_ECO)/base.sha256 $(FINAL_DEF) $(ECO_DEF)
+base-check: $(BASE_DEFS)
+	sh scripts/check_base.sh $(RELEASE_ECO)/base.sha256 $(BASE_RELEASE) $(BASE_LAYOUTS)
 	$(MAKE) --no-print-directory base-check-selftest
 
-base-check-selftest: $(FINAL_DEF) $(ECO_DEF)
-	sh scripts/check_base_selftest.sh $(RELEASE_ECO)/base.sha256 $(FINAL_DEF) $(ECO_DEF) $(BUILD)/base_check_selftest
+base-check-selftest: $(BASE_DEFS)
+	sh scripts/check_base_selftest.sh $(RELEASE_ECO)/base.sha256 $(BASE_RELEASE) $(BUILD)/base_check_selftest $(BASE_LAYOUTS)
 
 # The spare check is seen to fail on broken copies of the base layout.
 .PHONY: spares-selftest
@@ -530,15 +572,37 @@ $(eval $(call own_checks,,$(RELEASE_BUILD),3_metal_eco,$(RELEASE_DEF),$(PLATFORM
 $(eval $(call own_checks,-eco,$(RELEASE_ECO_BUILD),3_metal_eco,$(RELEASE_ECO_DEF),$(KIT_ECO),$(RELEASE_SYNTH),build/signoff/$(TOP)_eco,\
 	eco-cells-eco metal-check-eco mask-list-eco check-eco))
 else
-$(eval $(call own_checks,,$(BUILD),$(FINAL_STAGE),$(FINAL_DEF),$(PLATFORM_DIR),$(SYNTH_NETLIST),build/signoff/$(TOP)_$(GRADE),\
+$(eval $(call own_checks,,$(RELEASE_BUILD),3_metal_eco,$(RELEASE_DEF),$(PLATFORM_DIR),$(RELEASE_SYNTH),build/signoff/$(TOP)_$(GRADE),\
 	floorplan-check metal-check mask-list))
 endif
 
 # Each mutant of the PROFILE register in the top-level bench, in four states and from a random start.
 .PHONY: profile-mutants
-profile-mutants:
-	env SIMULATE="$(SIMULATE)" RANDOM_START="$(RANDOM_START)" $(PROFILE_MUTANTS_ENV) sh scripts/profile_mutants.sh \
+profile-mutants: $(RELEASE_RTL)
+	env SIMULATE="$(SIMULATE)" RANDOM_START="$(RANDOM_START)" DESIGN=$(DESIGN_FILE) $(PROFILE_MUTANTS_ENV) sh scripts/profile_mutants.sh \
 		$(BUILD)/profile_mutants
+
+# The hold summaries of the stages print a worst slack of 0.0 for ends that meet hold by less than the margin, so this
+# reads each stage's list of hold ends again, at the margin that the stage read from the settings. A pair is
+# STAGE:ARRAY:KEY.
+HOLD_ENDS = 7_cts:cts:hold_margin $(HOLD_ENDS_GRADE)
+.PHONY: hold-ends
+hold-ends:
+	for pair in $(HOLD_ENDS); do \
+		stage=$${pair%%:*}; key=$${pair#*:}; \
+		margin=$$(sed -n "s/^set $${key%%:*}($${key#*:}) \([0-9.]*\)$$/\1/p" flow/settings.tcl $(GRADE_SETTINGS) | tail -n 1); \
+		test -n "$$margin" || { echo "hold ends: no setting $$key"; exit 1; }; \
+		python3 scripts/report_hold_ends.py --margin $$margin $(BUILD)/reports/$$stage.hold_ends.rpt || exit 1; \
+	done
+
+# Each grade's bench passes on its own grade's designs and fails on the other's at the ID reads alone, on the RTL and,
+# where named, on netlists that read either grade code and on the ECO'd one.
+ID_CROSS_NETLISTS ?=
+ID_CROSS_FILES ?=
+.PHONY: id-cross
+id-cross: $(if $(GRADE),$(RELEASE_RTL) $(ID_CROSS_FILES))
+	$(if $(GRADE),,$(MAKE) --no-print-directory fast-release-rtl)
+	env SIMULATE="$(SIMULATE)" $(ID_CROSS_NETLISTS) sh scripts/id_cross.sh $(BUILD)/id_cross $(CELL_LIBERTY)
 
 # model and long tests
 model-check:
@@ -546,8 +610,8 @@ model-check:
 
 # The chain plays the slot-1 DMRS, the SRS and the next subframe's DMRS and measures each turnaround, far beyond the
 # bench's time limit.
-chain:
-	env SIMULATE="$(SIMULATE)" sh scripts/run_chain.sh
+chain: $(RELEASE_RTL)
+	env SIMULATE="$(SIMULATE)" DESIGN=$(DESIGN_FILE) $(CHAIN_ENV) sh scripts/run_chain.sh
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_ECO) $(RELEASE_BUILD) $(RELEASE_ECO_BUILD)
@@ -563,18 +627,24 @@ fast-%:
 	test -f $(BANNED_CELLS) || $(MAKE) --no-print-directory kit-release
 	$(MAKE) --no-print-directory GRADE=fast $*
 
-# The grade is built beside release 1.2.1, whose two netlists must not move: release 1.2's base and rtl/.
+# The grade is built beside release 1.2.1, whose two netlists must not move: release 1.2's base and rtl/. Nor must
+# the netlist of release 2.0's base of the grade.
 .PHONY: netlist-check
 netlist-check: $(SYNTH_NETLIST) $(RELEASE_SYNTH)
+	$(MAKE) --no-print-directory fast-synth
+	failed=0; \
 	sh scripts/check_netlists.sh $(RELEASE_ECO)/netlists.sha256 release_1_2_base=$(SYNTH_NETLIST) \
-		release_1_2_1_rtl=$(RELEASE_SYNTH)
+		release_1_2_1_rtl=$(RELEASE_SYNTH) || failed=1; \
+	sh scripts/check_netlists.sh eco/release_2_0_1/netlists.sha256 release_2_0_grade=build/$(TOP)_fast/synth/$(TOP).v \
+		|| failed=1; \
+	exit $$failed
 else
 .PHONY: signoff-grade bench-ci ci-grade views-grade-compare
-signoff-grade: $(GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+signoff-grade: $(RELEASE_GDS) $(RELEASE_DEF) $(RELEASE_SYNTH) $(RELEASE_RTL) $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # In CI the grade's lock, design and bench checks run, its flow through placement, and its early check.
-bench-ci:
+bench-ci: $(RELEASE_RTL)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff_bench_ci
 
 ci-grade: bench-ci place early floorplan-check
@@ -592,10 +662,10 @@ plan-paths:
 		-log $(PLAN_OUT)/plan_paths.log flow/fast/plan_paths.tcl
 
 # The grade's abstract and pin order are release 1.2's, so that the chip top takes either grade in one place.
-views-grade-compare: views-base
-	cmp build/$(TOP)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef
-	cmp build/$(TOP)/views/$(TOP).pins.csv $(BUILD)/views/$(TOP).pins.csv
-	echo "views-grade-compare: the grade has release 1.2's LEF abstract and pin order"
+views-grade-compare: views
+	cmp build/$(TOP)/views/$(TOP).lef $(RELEASE_BUILD)/views/$(TOP).lef
+	cmp build/$(TOP)/views/$(TOP).pins.csv $(RELEASE_BUILD)/views/$(TOP).pins.csv
+	echo "views-grade-compare: the grade's release has release 1.2's LEF abstract and pin order"
 endif
 
 FORCE:

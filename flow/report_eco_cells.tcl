@@ -25,8 +25,9 @@ proc ps {value} {
 }
 
 # the patch's cells
-# Every instance that a 'connect' line of the patch names, spare or not, with each of its pins on a changed net.
-set cells {}
+# Every instance that a 'connect' line of the patch names, spare or not, with each of its pins on a changed net. A
+# patch that only sets the revision names no cell, so the loads of the revision bits that it moves are given as CELLS.
+set cells [expr {[info exists ::env(CELLS)] ? $::env(CELLS) : {}}]
 set in [open $::env(PATCH)]
 while {[gets $in line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
@@ -36,7 +37,7 @@ while {[gets $in line] >= 0} {
 }
 close $in
 if {[llength $cells] == 0} {
-    error "the patch $::env(PATCH) connects no cell"
+    error "the patch $::env(PATCH) connects no cell, and CELLS names none"
 }
 
 set out [open $report w]

@@ -23,7 +23,8 @@ M1 and V0 count as interconnect masks, with M2 to M9 and V1 to V9. In ASAP7 the 
 middle-of-line layers LISD and LIG, and V0 is the first via above them, so a change confined to V0 and M1 alters
 wiring and no transistor. A standard cell moved, flipped or swapped for another size or threshold always moves
 fin, gate, active, select, LISD or threshold shapes as well, and fails on those. This block routes signals from
-M2 up, so an M1 or V0 difference here comes from a cell view or the power rails and is pointed out.
+M2 up, so an M1 or V0 difference here comes from a cell view or the power rails and is pointed out. V0 lies below
+every signal route, and M8, M9, V7 and V8 carry the power grid alone, so a change on any of these fails.
 
 The comparison fails when a layer other than metal and via differs, when nothing differs at all (unless the patch
 is declared empty), when a file
@@ -52,6 +53,10 @@ def kit_names(platform):
     if not names:
         raise ValueError(f"no layer names in {platform / 'KLayout'}")
     return names
+
+
+# masks that no signal route reaches
+HELD = ("V0", "V7", "M8", "V8", "M9")
 
 
 def mask_of(name):
@@ -193,6 +198,7 @@ def main():
     # every layer
     rows = []
     failing = []
+    held = []
     masks = {}
     for key in keys:
         name = names.get(key, "")
@@ -203,6 +209,9 @@ def main():
         if polygons and kind == "base":
             state = "FAIL"
             failing.append(f"{key[0]}/{key[1]} {name or 'unnamed'}")
+        elif polygons and mask in HELD:
+            state = "FAIL"
+            held.append(f"{key[0]}/{key[1]} {name}")
         elif polygons:
             state = "changed"
             masks[mask] = masks.get(mask, 0) + polygons
@@ -234,6 +243,9 @@ def main():
 
     if failing:
         say(f"mask list: FAIL (layers other than metal and via differ: {', '.join(failing)})")
+        return finish(1)
+    if held:
+        say(f"mask list: FAIL (masks that no signal route reaches differ: {', '.join(held)})")
         return finish(1)
     if not changed and args.empty_patch:
         say("mask list: PASS (nothing differs, as an empty patch asks)")

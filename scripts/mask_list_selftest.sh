@@ -62,6 +62,10 @@ elif case == "active_added":
     print(f"box on 11/0 at {add_box(11, 0)}", file=sys.stderr)
 elif case == "m1_added":
     print(f"box on 19/0 at {add_box(19, 0)}", file=sys.stderr)
+elif case == "m8_added":
+    print(f"box on 80/0 at {add_box(80, 0)}", file=sys.stderr)
+elif case == "v0_added":
+    print(f"box on 18/0 at {add_box(18, 0)}", file=sys.stderr)
 elif case == "layer_added":
     print(f"box on 99/0 at {add_box(99, 0)}", file=sys.stderr)
 elif case == "renamed":
@@ -113,6 +117,8 @@ run_case m1_added pass "^metal and via masks to make again: 1: M1$"
 run_case cell_moved fail "^mask list: FAIL \(layers other than metal and via differ: "
 run_case active_added fail "^mask list: FAIL \(layers other than metal and via differ: 11/0 Active drawing\)$"
 run_case layer_added fail "^mask list: FAIL \(layers other than metal and via differ: 99/0 SRAMDRC drawing\)$"
+run_case m8_added fail "^mask list: FAIL \(masks that no signal route reaches differ: 80/0 M8 drawing\)$"
+run_case v0_added fail "^mask list: FAIL \(masks that no signal route reaches differ: 18/0 V0 drawing\)$"
 run_case identical fail "^mask list: FAIL \(nothing differs"
 run_case renamed fail "^mask list: FAIL \(top cells differ"
 

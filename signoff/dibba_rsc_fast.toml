@@ -4,11 +4,17 @@ design = "design_fast.json"
 # Both shift clocks come from one tester clock. In func the SDC bounds the paths between them as crossings.
 related_clocks = [["clk_core", "clk_reg"]]
 
-# The 1,228.8 MHz grade: rtl/ on a base of its own, laid out on the released kit in release 1.0's outline and pins.
+# Release 2.0.1 of the 1,228.8 MHz grade: the metal-only ECO of eco/release_2_0_1 on release 2.0's layout of the grade,
+# against the netlist of rtl/ with the ECO's RTL patch applied.
 [files]
-synth = "build/dibba_rsc_fast/synth/dibba_rsc.v"
-def = "build/dibba_rsc_fast/final.def"
-gds = "build/dibba_rsc_fast/dibba_rsc.gds"
+synth = "build/dibba_rsc_fast_2_0_1/synth/dibba_rsc.v"
+def = "build/dibba_rsc_fast_2_0_1/3_metal_eco.def"
+gds = "build/dibba_rsc_fast_2_0_1/dibba_rsc.gds"
+
+# Only metal and vias may change: every cell, filler, tap and decap stays where release 2.0 put it.
+[frozen]
+start = "build/dibba_rsc_fast/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 # the released kit
 # The release marks its banned cells dont_use and keeps their views.

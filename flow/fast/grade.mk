@@ -24,18 +24,34 @@ GRADE_STAGES := $(wildcard flow/fast/[0-9]*_*.tcl)
 SYNTH_ENV := KIT_DIR=$(KIT_ECO) SYNTH_SDC=$(FUNC_SDC) BANNED_CELLS=$(BANNED_CELLS)
 GRADE_ENV := GRADE_SETTINGS=$(GRADE_SETTINGS)
 
-# The grade's metal-only ECO stage is tried with an empty patch on the grade's own final database.
-RELEASE_ECO := eco/fast_empty
-RELEASE_BUILD := build/$(TOP)_fast_eco
-MASK_LIST_ARGS := --empty-patch
-METAL_CHECK_ARGS :=
-# With no spare in use, every spare must still be tied and free.
+# Release 2.0.1: a metal-only ECO on release 2.0's layout of the grade that sets the ID's grade code, signed off
+# against rtl/ with the ECO's RTL patch applied, in a copy. No spare is used, so every spare must still be tied and free.
+RELEASE_ECO := eco/release_2_0_1
+RELEASE_BUILD := build/$(TOP)_fast_2_0_1
+RELEASE_REVISION := 0x12
+RELEASE_RTL := $(addprefix $(RELEASE_BUILD)/,$(RTL))
+RELEASE_SYNTH_ENV := $(SYNTH_ENV)
 SPARES_PATCH_ARGS :=
+# The two moved pins are B2 and B3 of this read multiplexer cell of ID bit 4.
+ECO_CELLS_ENV := CELLS=_098122_
+# The base is release 2.0's layout of the grade, to the byte.
+BASE_RELEASE := 2.0
+BASE_LAYOUTS = $(TOP)_fast=$(FINAL_DEF)
+
+DESIGN_FILE := design_fast.json
+# The chain's waits are times, which the case takes in this grade's cycles.
+CHAIN_ENV := PERIOD_NS=0.813802 WORK=$(RELEASE_BUILD)/chain
 
 # The PROFILE access in the first symbol's last cycle lands there at this grade's period only in its own case.
 PROFILE_MUTANTS_ENV := PERIOD_NS=0.813802 EDGE_CASE=dmrs_sizes_fast
 # The reset simulation runs at this grade's period, so its minimum-length resets last as long as on the chip.
 RESET_X_ENV := PERIOD_NS=0.813802
 
+# The cross runs read release 2.0's netlist of the grade, the release's netlist and the ECO'd layout's.
+ID_CROSS_FILES = $(SYNTH_NETLIST) $(RELEASE_SYNTH) $(RELEASE_BUILD)/3_metal_eco.v
+ID_CROSS_NETLISTS = $(join NETLIST_GRADE_0= NETLIST_GRADE_1= NETLIST_ECO=,$(ID_CROSS_FILES))
+
+HOLD_ENDS_GRADE := 8_route_hold.before:route:extracted_hold_margin 8_route_hold:route:extracted_hold_margin
+
 # the grade's part of the whole sign-off
-SIGNOFF_STEPS := profile-mutants signoff-grade own-checks views-base
+SIGNOFF_STEPS := chain profile-mutants base-check hold-ends signoff-grade id-cross own-checks equivalence-release views

@@ -1,1 +1,0 @@
-# an empty patch, which tries the metal-only ECO stage on the grade's database
