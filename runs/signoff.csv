@@ -49,7 +49,7 @@ dibba_rsc_fast,max_delays_ns,0.813802
 dibba_rsc_fast,period_ns,0.813802
 dibba_rsc_fast,power_mw,94.0843
 dibba_rsc_fast,setup_slack_ns,0.016042
-dibba_rsc_fast,synth_cells,65673
+dibba_rsc_fast,synth_cells,65408
 dibba_rsc_fast,timed_endpoints,70454
 dibba_rsc_fast,turnaround_us,289.086
-dibba_rsc_fast,wire_length_um,842336
+dibba_rsc_fast,wire_length_um,842337
