@@ -573,7 +573,7 @@ $(eval $(call own_checks,-eco,$(RELEASE_ECO_BUILD),3_metal_eco,$(RELEASE_ECO_DEF
 	eco-cells-eco metal-check-eco mask-list-eco check-eco))
 else
 $(eval $(call own_checks,,$(RELEASE_BUILD),3_metal_eco,$(RELEASE_DEF),$(PLATFORM_DIR),$(RELEASE_SYNTH),build/signoff/$(TOP)_$(GRADE),\
-	floorplan-check metal-check mask-list))
+	floorplan-check metal-check mask-list eco-cells))
 endif
 
 # Each mutant of the PROFILE register in the top-level bench, in four states and from a random start.

@@ -458,8 +458,10 @@ Bits 7:0 of the ID register come from the pairs
 ``.u_low`` (TIELOx1_ASAP7_75t_R), i = 0 to 7, which stand side by side.  In
 release 1.2 bit 0 is wired to its ``u_high`` and bits 1 to 7 to their
 ``u_low``, which gives 0x01.  In release 1.2.1 bit 1 is wired to its
-``u_high`` and the others to their ``u_low``, which gives 0x02.  A revision
-change moves a bit's load pins to the other cell's output, on metal alone.
+``u_high`` and the others to their ``u_low``, which gives 0x02.  In release
+2.0.1 of the 1,228.8 MHz grade bits 1 and 4 are wired to their ``u_high``,
+which gives 0x12.  A revision change moves a bit's load pins to the other
+cell's output, on metal alone.
 
 Requesting a metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,7 +483,9 @@ line                                 effect
 
 ``make metal-eco`` applies the connections of ``RELEASE_ECO`` (the Makefile's
 folder, ``eco/release_1_2_1``) to the block's own release database, and
-``make metal-eco-eco`` to the kit-update ECO's.  Each reroutes the nets whose
+``make metal-eco-eco`` to the kit-update ECO's.  ``make fast-metal-eco``
+applies ``eco/release_2_0_1`` to release 2.0's database of the 1,228.8 MHz
+grade.  Each reroutes the nets whose
 pins changed on the signal layers and writes the DEF, the netlist and the
 GDS.  ``make metal-check`` compares the layout with its base: every cell,
 filler, tap and decap, the pins, the outline and the grid must be unchanged,
@@ -585,12 +589,47 @@ fins, gates, selects, threshold layers and all metal and via layers
 differ from release 1.2.1's.  Only the outline, the pins, the macros, the
 taps and the supply wiring are the same.
 
-What firmware sees.  Nothing differs: the ID register reads 0x52534302 in
-both grades, and the registers, the PROFILE rule and the throughput in
-cycles are the same.  The ID therefore does not tell the grades apart; a
-driver that needs the grade takes it from the chip's own configuration.
-The turnaround in time follows the clock: 251.6 us for the bench's
-symbol, against 279.5 us at 1,105.92 MHz.
+What firmware sees.  The registers, the PROFILE rule and the throughput in
+cycles are the same in both grades.  The turnaround in time follows the
+clock: 251.6 us for the bench's symbol, against 279.5 us at 1,105.92 MHz.
+In release 2.0 the ID register reads 0x52534302 in both grades, so the ID
+does not tell them apart.  Release 2.0.1 of the grade reads 0x52534312
+(below).
+
+Release 2.0.1 of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.1 is a metal-only ECO on release 2.0's layout of the 1,228.8
+MHz grade (specification, Release 2.0.1).  The 1,105.92 MHz grade ships
+as release 1.2.1 unchanged.
+
+How software tells the grades apart.  ID bits 31:8 read 0x525343, bits 7:4
+the speed grade (0 for 1,105.92 MHz, 1 for 1,228.8 MHz) and bits 3:0 the
+metal revision (2).  A driver reads bits 7:4 for the grade and bits 3:0 for
+the revision, and applies the PROFILE rule where bits 3:0 are 2 or more.
+A part of release 2.0's 1,228.8 MHz grade still reads 0x52534302 and can't
+be told from the 1,105.92 MHz grade by its ID, so a chip that ships it
+takes the grade from its own configuration.
+
+The masks.  The base layers of release 2.0's layout are reused, and only
+the masks that ``make fast-mask-list`` names are made again: V1, M2, V2 and
+M3, where the two nets of revision bit 4 were routed again in one window
+at about (145, 147) um (run record 24).  Every other layer, M1, V0, M4 to
+M9 and every base layer among them, is equal.
+
+The timing views.  The LEF abstract and the pin order equal release 1.2's
+byte for byte (``make fast-views-grade-compare``), as release 2.0's did.
+The views written from the ECO'd layout (``make fast-views``) give both
+SDC files and all five Liberty models byte for byte equal to release
+2.0's, since the change reaches no port path.  The netlist differs in the
+two pins B2 and B3 of ``_098122_`` and the SPEF in the two rerouted nets,
+and the top reads these with the new GDS in place of release 2.0's.
+
+The timing.  Every setup and hold slack of the sign-off, at SS, TT and FF
+in both modes, equals release 2.0's to the picosecond, as do the clock
+slew, the port skew, the power and the drop (run record 24).  The arc from
+the ID's read select through B1 of ``_098122_`` is timed from this release
+on, with +258.8 ps of setup at SS and +122.9 ps of hold at FF.
 
 Not checked
 -----------

@@ -342,16 +342,16 @@ generator gives as 236,736 and 316,224 cycles at 904.224 ps and 263,040 and
 351,360 at 813.802 ps (the model's test checks both).  ``make fast-chain``
 runs the grade's chain on the patched RTL in its own work folder:
 
-============================  ===========  ===========
-figure                        1,105.92 MHz 1,228.8 MHz
-============================  ===========  ===========
-workload T                    279.526 us   251.574 us
-slot-1 DMRS turnaround        279.526 us   251.574 us
-SRS turnaround                344.986 us   289.081 us
-next DMRS turnaround          338.570 us   254.714 us
-max(T, 2T - 214.0625,         344.990 us   289.086 us
+============================  ============  ===========
+figure                        1,105.92 MHz  1,228.8 MHz
+============================  ============  ===========
+workload T                    279.526 us    251.574 us
+slot-1 DMRS turnaround        279.526 us    251.574 us
+SRS turnaround                344.986 us    289.081 us
+next DMRS turnaround          338.570 us    254.714 us
+max(T, 2T - 214.0625,         344.990 us    289.086 us
 3T - 500)
-============================  ===========  ===========
+============================  ============  ===========
 
 Both pass the 360 us bound, and the 1,105.92 MHz grade's figures equal
 those before the change.
