@@ -53,5 +53,7 @@ ID_CROSS_NETLISTS = $(join NETLIST_GRADE_0= NETLIST_GRADE_1= NETLIST_ECO=,$(ID_C
 
 HOLD_ENDS_GRADE := 8_route_hold.before:route:extracted_hold_margin 8_route_hold:route:extracted_hold_margin
 
+RELEASE_PROOFS := equivalence_release_synth equivalence_release
+
 # the grade's part of the whole sign-off
 SIGNOFF_STEPS := chain profile-mutants base-check hold-ends signoff-grade id-cross own-checks equivalence-release views
