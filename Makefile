@@ -192,12 +192,15 @@ picture-spares: $(FINAL_DEF)
 	env DEF=$(FINAL_DEF) PNG=$(BUILD)/layout_plain.png HIGHLIGHT="spare_*" HIGHLIGHT_PNG=doc/layout_spares.png \
 		$(PICTURE) flow/picture.tcl
 
-# Release 1.2.1's cells and changed nets, over its routed layout around the two spare groups that it uses.
-RELEASE_AREA := 110 165 185 266
+# A release's cells and changed nets, over its routed layout around the cells that it uses: for release 1.2.1 the two
+# spare groups, whose nets and cells the patch's connections name.
+RELEASE_AREA ?= 110 165 185 266
+RELEASE_PICTURE ?= doc/layout_1_2_1.png
+RELEASE_NETS ?= $$(awk '$$1 == "connect" { print $$4 }' $(RELEASE_ECO)/patch.txt | sort -u)
+RELEASE_CELLS ?= $$(awk '$$1 == "connect" { print $$2 }' $(RELEASE_ECO)/patch.txt | sort -u)
 picture-release: $(RELEASE_DEF)
-	env DEF=$(RELEASE_DEF) PNG=$(RELEASE_BUILD)/layout_plain.png ECO_PNG=doc/layout_1_2_1.png ECO_AREA="$(RELEASE_AREA)" \
-		ECO_NETS="$$(awk '$$1 == "connect" { print $$4 }' $(RELEASE_ECO)/patch.txt | sort -u)" \
-		ECO_CELLS="$$(awk '$$1 == "connect" { print $$2 }' $(RELEASE_ECO)/patch.txt | sort -u)" \
+	env DEF=$(RELEASE_DEF) PNG=$(RELEASE_BUILD)/layout_plain.png ECO_PNG=$(RELEASE_PICTURE) ECO_AREA="$(RELEASE_AREA)" \
+		ECO_NETS="$(RELEASE_NETS)" ECO_CELLS="$(RELEASE_CELLS)" \
 		$(PICTURE) flow/picture.tcl
 
 picture-eco: $(ECO_DEF)

@@ -109,6 +109,9 @@ changed nets                       none                _029702_ (-5
 ID register                        0x52534302          0x52534312
 =================================  ==================  ==================
 
+``doc/layout_2_0_1.png`` shows ``_098122_`` and the two rerouted nets in
+the row of the pair (``make fast-picture-release``).
+
 The arc through B1 of ``_098122_``, which the tie-low held constant, is
 timed now (``make fast-eco-cells``): setup +258.8 ps at SS and hold +122.9
 ps at FF, from ``u_sequencer.read_select[0]`` to ``read_value[4]``.  The

@@ -38,6 +38,7 @@ run  record                      stage reached    WNS (ps)   TNS (ps)     hold (
 20   grade: first layout         final            -18.5      -142.0       +8.8        3         0          12,361.0
 21   grade: SDC read on wires    final            +10.6      0            +9.7        3         0          12,329.7
 21   grade, sign-off             final            +16.0      0            +8.9        3         0          12,336.3
+24   grade 2.0.1, metal ECO      final            +16.0      0            +8.9        --        0          12,336.3
 ===  ==========================  ===============  =========  ===========  ==========  ========  =========  ==========
 
 Runs 01 and 02 used the netlist before the bus narrowing, run 03 the one with
@@ -78,7 +79,12 @@ layout with the constraints read on the wires and its whole sign-off, whose
 figures the last row gives, and record 22 the same layout's sign-off with
 ``--record``, its own checks, views and DRC draws.  Record 23 is the
 release run of release 2.0 from a clean checkout, which signs off both
-grades side by side.
+grades side by side.  Records 24 to 26 belong to release 2.0.1: record 24
+the metal-only ECO on release 2.0's layout of the grade, its sign-off with
+``--record``, its own checks and DRC draws, whose row gives the sign-off's
+figures of the ECO'd layout, which has no global route of its own, record
+25 the extracted hold repair of release 2.0 read again, and record 26 the
+release run of release 2.0.1 from a clean checkout.
 ``signoff.csv`` holds the main figures of
 the whole runs of both configurations, which the sign-off's record check
 compares with each new run.  ``synthesis_lanes.rst`` compares the lane counts

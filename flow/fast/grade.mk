@@ -34,6 +34,10 @@ RELEASE_SYNTH_ENV := $(SYNTH_ENV)
 SPARES_PATCH_ARGS :=
 # The two moved pins are B2 and B3 of this read multiplexer cell of ID bit 4.
 ECO_CELLS_ENV := CELLS=_098122_
+RELEASE_AREA := 143 145 147 148.5
+RELEASE_PICTURE := doc/layout_2_0_1.png
+RELEASE_NETS := _029702_ _037013_
+RELEASE_CELLS := _098122_ u_sequencer.u_revision.rev_bit\[4\].u_high u_sequencer.u_revision.rev_bit\[4\].u_low
 # The base is release 2.0's layout of the grade, to the byte.
 BASE_RELEASE := 2.0
 BASE_LAYOUTS = $(TOP)_fast=$(FINAL_DEF)
