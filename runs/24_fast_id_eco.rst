@@ -146,7 +146,26 @@ sign-off (seed 0) and seeds 2, 16, 17, 18 and 19 were drawn::
 
     signoff run signoff/dibba_rsc_fast.toml --only drc --seed N -j 2 --out build/r201_drc/seedN
 
-The whole sign-off's draw, seed 2 and seed 16 passed with no violation,
-and seed 2 drew window (15, 14), the changed one.  Neither the whole
-sign-off's draw nor seed 16 reached any of the 15 westmost windows that
-release 2.0's draws left out.  Seeds 17 to 19 follow below.
+All six draws passed with no violation, each in 28 to 32 minutes of the
+deck on two threads:
+
+=================  =========================  ==============================
+draw               changed window (15, 14)    westmost windows left by 2.0
+=================  =========================  ==============================
+whole sign-off     no                         none
+seed 2             drawn                      none
+seed 16            no                         none
+seed 17            drawn                      (0, 15)
+seed 18            drawn                      (0, 8)
+seed 19            drawn                      none
+=================  =========================  ==============================
+
+The changed window was drawn clean four times on the ECO'd layout.  With
+release 2.0's draws for the windows whose wiring did not change, 212 of
+the 225 windows that hold standard cells have been drawn, every seed from
+0 to 19 has been drawn once on one of the two layouts, and the draws stop
+there.  The 13 windows never drawn are (0, y) for y = 0, 2, 6, 11 to 14,
+16, 21, 22 and 24 to 26.  All lie in the westmost column, over the port
+strip of the RE streams and its input and output buffers, and hold no
+wire of the ECO.  The draw seems to pass over that column, as it passed
+over windows wholly over a macro in release 1.2.1.
