@@ -732,13 +732,15 @@ unchanged, equivalence against the new RTL's netlist, the bench and the
 gate-level runs of the new RTL, and the layout, routing, DRC, LVS, timing,
 power and drop checks.  An own check lists the masks that differ, from a
 comparison of the two GDS files layer by layer, and fails unless all are
-metal or via masks.  A spare flop keeps its instance name,
+metal or via masks, or when V0 or the power-only masks M8, M9, V7 and V8
+differ.  A spare flop keeps its instance name,
 and equivalence pairs it with the new RTL's register by its function.  An own
 comparison lists the cells, places, nets and wires of both layouts as well.
-The testbench, the model and the test cases expect release 1.2.1's ID,
-0x52534302, and its PROFILE rule (the interface document, section Register
-port).  A later fix that changes the revision or the function changes them
-with it.  The trial of release 1.2 (run record 15) was not released and is
+The testbench, the model and the test cases expect the ID of their grade,
+0x52534302 for release 1.2.1 and 0x52534312 for release 2.0.1 of the
+1,228.8 MHz grade, and the PROFILE rule (the interface document, section
+Register port).  A later fix that changes the revision or the function
+changes them with it.  The trial of release 1.2 (run record 15) was not released and is
 retired.
 
 Clock latency
