@@ -151,8 +151,11 @@ kit-update layout::
 against each layout's own base.  Equivalence proved 16,033 of 16,033
 registers' next states and 172 of 172 outputs equal to the netlist
 synthesized from ``rtl/`` (63,737 cells), with the spare flop paired with
-``profile_filled`` by function; the rtl check proved the final netlists
-against the RTL too.  The bench passed its twelve runs on the RTL, and
+``profile_filled`` by function.  The rtl check proved 14,816 (own) and
+14,820 (kit-update) of the 16,033 registers of the synthesized netlist
+against the RTL and left the others to its random runs, as the figures of
+run 23 give them; eqcheck proves that netlist equal to ``rtl/`` at every
+output and macro pin (``make equivalence-release``, run record 24).  The bench passed its twelve runs on the RTL, and
 gatesim passed all 24 runs on the synthesized and final netlists of each.
 Coverage was 100% of lines (1,111) and 99.8% of branches (543 of 544), and
 the mutant draw caught 26 of 30 and 20 of 20; the four survivors are
