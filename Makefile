@@ -524,8 +524,8 @@ endif
 
 # The sign-off proves each ECO'd layout against the release's netlist, and that netlist against the release's RTL only
 # in part, with random runs for the rest. These prove the release's netlist and each ECO'd netlist against its RTL.
-# The whole sign-off runs the proofs of RELEASE_PROOFS. The proofs of release 1.2.1's ECO'd netlists, whose new register
-# is a spare flop, run far longer than the others and are left to be run by name.
+# The whole sign-off runs the proofs of RELEASE_PROOFS. The proof of release 1.2.1's own ECO'd netlist, whose new
+# register is a spare flop, ended with no proof after 11 minutes, so those of 1.2.1's layouts are left to be run by name.
 $(eval $(call equivalence,equivalence_release_synth,$(RELEASE_SYNTH),$(RELEASE_RTL),$(RELEASE_SYNTH_DIR)))
 $(eval $(call equivalence,equivalence_release,$(RELEASE_BUILD)/3_metal_eco.v,$(RELEASE_RTL),$(RELEASE_SYNTH_DIR)))
 ifeq ($(GRADE),)
