@@ -160,7 +160,9 @@ seed 18            drawn                      (0, 8)
 seed 19            drawn                      none
 =================  =========================  ==============================
 
-The changed window was drawn clean four times on the ECO'd layout.  With
+The six draws reached 243 different windows of the ECO'd layout
+(``scripts/drc_windows.py --split``).  The changed window was drawn clean
+four times on the ECO'd layout.  With
 release 2.0's draws for the windows whose wiring did not change, 212 of
 the 225 windows that hold standard cells have been drawn, every seed from
 0 to 19 has been drawn once on one of the two layouts, and the draws stop
