@@ -361,3 +361,81 @@ overlap and the core-reset run do not).  The folder rule for the grade's
 cases is written twice, in the bench and in ``scripts/bench_design.py``.
 ``scripts/id_cross.sh`` judges the bench's failure lines by their wording,
 so a change of that wording makes it fail rather than pass.
+
+Interface statements against the RTL
+------------------------------------
+
+Five statements of the interface document, the specification and the
+integration notes did not hold for the RTL, and nine points left a reader to
+guess.  Each was run on ``rtl/`` as of 547d90f (release 1.2.1's RTL) at
+LANES = 4, and at LANES = 6 where the lane count can matter, in short
+simulations of the block alone with benches of their own that drive its
+ports at 904.224 ps and 4 ns.  Those benches were scratch runs and are not
+part of the repository, so the figures below can't be repeated from the
+checkout; the project's bench, which passes unchanged, checks none of them.
+
++------------------------------------+----------------------------------------------------------------+
+| statement                          | measured                                                       |
++====================================+================================================================+
+| free subcarriers take one cycle in | One cycle in the estimation pass.  In the reconstruction pass  |
+| each pass                          | RE n of a run is taken at cycle n + floor(n / 16), 17 cycles   |
+|                                    | for every 16, because an egress credit returns two edges after |
+|                                    | its beat is taken.  An empty symbol's egress beats leave 4, 4, |
+|                                    | 4 and 5 cycles apart, and beats 0 to 299 of an antenna take    |
+|                                    | 1,270 cycles at both lane counts.                              |
++------------------------------------+----------------------------------------------------------------+
+| desc_ready is low only with 16     | 10 late descriptors offered back to back took 9, 9, 12, 17 and |
+| entries in use                     | 36 cycles from first to last transfer with 10, 12, 13, 14 and  |
+|                                    | 15 entries in use.  Descriptors discarded as toomany took 9,   |
+|                                    | 11, 15, 21 and 45.                                             |
++------------------------------------+----------------------------------------------------------------+
+| a descriptor in the flush's cycle  | Every descriptor taken at or after the third edge before the   |
+| is kept                            | flush was kept, and every earlier one released (flush swept    |
+|                                    | over -20 to +21 edges).  The one stored at the flush's edge    |
+|                                    | took the lowest entry free before it, as at a symbol's end.    |
++------------------------------------+----------------------------------------------------------------+
+| flush and first beat               | A flush at the first beat's edge or one edge later released    |
+|                                    | the key's entries, and from two edges later they stayed bound. |
+|                                    | No entry was both.                                             |
++------------------------------------+----------------------------------------------------------------+
+| the port reopens within 6 clk_reg  | Up to 47 ``clk_reg`` cycles from the release to the next       |
+| cycles of a register reset         | ``reg_ack`` with a PROFILE read waiting on windowing, whose    |
+|                                    | step took 199 ``clk_core`` cycles, and 8 to 12 without.  The   |
+|                                    | new transfer started 3 or 4 edges after the core ended the     |
+|                                    | dropped access.                                                |
++------------------------------------+----------------------------------------------------------------+
+| each reset may be asserted and     | With the register side's request flop starting at 1 and a      |
+| released at any time               | 40-cycle core reset, the core wrote THRESHOLD after its reset  |
+|                                    | once ``rst_reg_n`` fell more than 18.3 ns after ``rst_core_n`` |
+|                                    | (worst of 50 clock phases).  With both falling together, 24    |
+|                                    | random starts showed no access.                                |
++------------------------------------+----------------------------------------------------------------+
+| beats outside a symbol, framing    | A last flag outside a symbol set no bit.  A 2,400th beat       |
+|                                    | without one set framing and ended the symbol.  A first flag    |
+|                                    | inside a symbol set framing and was stored as the next beat.   |
++------------------------------------+----------------------------------------------------------------+
+| reg_ack latency                    | ``reg_ack`` rose at the 6th ``clk_reg`` edge after ``reg_req`` |
+|                                    | rose, the 7th for a PROFILE read that returns taps without     |
+|                                    | waiting, and fell at the 5th, over 50 phases and 42,000        |
+|                                    | transfers.                                                     |
++------------------------------------+----------------------------------------------------------------+
+| end of a symbol's processing       | After egress beat 2,395 was taken and before beat 2,399 was    |
+|                                    | offered, for every ``out_ready`` pattern run (high, toggling,  |
+|                                    | random and long stalls), and after beat 2,398 with             |
+|                                    | ``out_ready`` high.                                            |
++------------------------------------+----------------------------------------------------------------+
+| egress rate                        | ``out_valid`` was never high in the cycle after a beat was     |
+|                                    | taken.                                                         |
++------------------------------------+----------------------------------------------------------------+
+| same key twice, skipped symbol,    | The second symbol of a key got no users.  An entry of a        |
+| reg_req held through a register    | skipped symbol bound to the next symbol of its key and counted |
+| reset                              | toward its eight.  A write held through a register reset was   |
+|                                    | done twice.                                                    |
++------------------------------------+----------------------------------------------------------------+
+
+The documents now give the figures that the RTL meets, and no RTL changed.
+The turnaround figures are set at the full window, where every subcarrier is
+occupied and the credits never run out, so none of them moves.  Not run: the
+1,228.8 MHz grade, gate-level netlists, metastability at the synchronizers
+(the margins of one more edge are reasoned), and a symbol that sets
+STATUS.overlap, whose edge was traced in the RTL only.
