@@ -177,11 +177,13 @@ register port          ``reg_*``                                  clk_reg     0 
 scan                   ``scan_in``, ``scan_out``                  clk_core    0 to 360
 =====================  =========================================  ==========  ======================
 
-Each reset is active low and may be asserted and released at any time,
-because both edges are synchronized inside the block.  The block bounds the
-wire from each reset pin to the first stage of its synchronizer at one
-``clk_core`` period, so the top level has no timing to meet on the resets
-beyond their minimum lengths.  The clocks must run while a reset is
+Each reset is active low, and both of its edges are synchronized inside the
+block.  At power-up both resets must be asserted, and ``rst_reg_n``, with
+``clk_reg`` running, no later than ``rst_core_n``.  After that, each reset
+may be asserted and released at any time.  The block bounds the wire from
+each reset pin to the first stage of its synchronizer at one ``clk_core``
+period, so the top level has no timing to meet on the resets beyond their
+minimum lengths.  The clocks must run while a reset is
 asserted, because the functional flops have a synchronous reset and the
 minimum lengths below count edges of the reset's own clock.
 
@@ -195,9 +197,13 @@ rst_reg_n     clk_reg     8 cycles        32 ns
 The core reset is the longer one because the core must not leave reset
 while the register side's request flop, which the register reset clears only
 after its own synchronizer, can still reach it.  This matters when both
-resets start together, as at power-up.  What a reset of one domain does and
-when the ports close and open again are given in the interface document,
-section Resets.
+resets start together, as at power-up.  The request flop and the address,
+data and write bit that it holds take their first value only from the
+register reset or a request.  A register reset that clears them only after
+the core has left reset can therefore let the core perform an access that no
+host asked for, with power-up data, and raise ``reg_ack`` with ``reg_req``
+low.  What a reset of one domain does and when the ports close and open
+again are given in the interface document, section Resets.
 
 Power
 -----
@@ -359,7 +365,8 @@ instance                            sustained    sustained    workload     workl
 While a macro's part of a symbol is in use, the rates are higher than these
 averages.  At one beat a cycle the ingest writes a word every second cycle,
 and a pass reads one RE every 16 cycles over occupied subcarriers at
-LANES = 4 and one RE a cycle over subcarriers that pass through.
+LANES = 4.  Over subcarriers that pass through, the estimation pass reads one
+RE a cycle and the reconstruction pass 16 REs in 17 cycles.
 
 Power by macro
 ~~~~~~~~~~~~~~

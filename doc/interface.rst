@@ -59,9 +59,10 @@ A symbol is exactly 2,400 beats in antenna order.  Beat b carries antenna
 floor(b / 300) and subcarriers 4 (b mod 300) to 4 (b mod 300) + 3, the lowest
 subcarrier in RE 0.  The first beat has ``in_first`` high and the last has
 ``in_last`` high.  ``in_symbol`` is sampled with the first beat.  Beats that
-arrive outside a symbol are accepted and discarded.  A first beat inside a
-symbol, or a last flag on any beat but the 2,400th, sets STATUS.framing, and
-the block keeps its own count.
+arrive outside a symbol without a first flag are accepted and discarded,
+whatever their last flag, and set no status bit.  A first beat inside a
+symbol, a last flag on any beat but the 2,400th, or a 2,400th beat without
+one, sets STATUS.framing, and the symbol ends at its 2,400th beat.
 
 ``in_ready`` is high inside a symbol.  Outside a symbol it is high while one
 bank of the symbol buffer is free.  A bank is free from the end of its
@@ -69,10 +70,17 @@ symbol's processing until the next first beat that claims it.
 
 The egress stream sends every symbol that was received, in order, in the same
 beat layout.  ``out_first`` and ``out_last`` mark beats 0 and 2,399, and
-``out_symbol`` is the symbol's ``in_symbol`` on every beat.  ``out_ready`` may
-be low for any number of cycles, and the block then holds its beat.  A held
-egress stream stalls processing once 16 cleaned REs wait, so the turnaround
-bound assumes that ``out_ready`` stays high.
+``out_symbol`` is the symbol's ``in_symbol`` on every beat.  The egress stream
+carries at most one beat every two cycles, because ``out_valid`` is low for
+at least one cycle after every beat taken.  ``out_ready`` may be low for any
+number of cycles, and the block then holds its beat.  A held egress stream
+stalls processing once 16 cleaned REs wait, so the turnaround bound assumes
+that ``out_ready`` stays high.
+
+A symbol's processing ends at an edge after its egress beat 2,395 has been
+taken and before its beat 2,399 is offered.  At that edge SYMBOLS counts the
+symbol, its entries are released, its bank is freed and the profile set
+changes.  STATUS.overlap (specification, Tap grid) is set at the same edge.
 
 Descriptor stream
 -----------------
@@ -80,8 +88,10 @@ Descriptor stream
 A descriptor is transferred at a rising edge of ``clk_core`` where
 ``desc_valid`` and ``desc_ready`` are both high.  The fields and the rules that
 accept, discard and bind descriptors are given in the specification, section
-User table and descriptors.  ``desc_ready`` is low only while all 16 entries
-of the user table are in use, and during reset.
+User table and descriptors.  ``desc_ready`` is low while the entries in use
+and the descriptors taken in the last three cycles, which are still being
+judged, would fill all 16 entries of the user table, and during reset.  A
+descriptor discarded as toomany counts for one cycle more.
 
 Register port
 -------------
@@ -92,7 +102,9 @@ access in ``clk_core`` and raises ``reg_ack``.  For a read, ``reg_rdata`` is
 valid while ``reg_ack`` is high.  The host then lowers ``reg_req``, and the
 block lowers ``reg_ack``.  The host may raise ``reg_req`` again in the cycle
 after ``reg_ack`` falls.  The request fields must not change while
-``reg_req`` or ``reg_ack`` is high.
+``reg_req`` or ``reg_ack`` is high.  ``reg_ack`` rises at most 8 ``clk_reg``
+cycles after ``reg_req`` rises, and falls at most 7 after ``reg_req`` falls,
+apart from the wait of a PROFILE read and a core reset.
 
 Addresses are word addresses.  Reserved bits read 0 and ignore writes, and an
 address that is not listed reads 0 and ignores writes.
@@ -127,9 +139,9 @@ read by every windowing step, so a write applies from the next antenna whose
 windowing starts after it.
 
 A flush releases every valid entry that is not bound to a symbol.  A
-descriptor accepted in the same cycle as the flush is kept.  STATUS bits are
-set by events and cleared by writing 1.  An event in the same cycle as the
-clearing write leaves its bit set.
+descriptor accepted in the same cycle as the flush, or in the three cycles
+before it, is kept.  STATUS bits are set by events and cleared by writing 1.
+An event in the same cycle as the clearing write leaves its bit set.
 
 A PROFILE read returns 0 until the first symbol after the last core reset
 has ended.  From then on it returns the taps written by the last symbol
@@ -172,34 +184,54 @@ Collisions
 
 The outcome of requests that meet on one address or resource is as follows.
 
-================================================  ==================================================
-collision                                         outcome
-================================================  ==================================================
-descriptor and first beat in the same cycle       the descriptor is judged against the key of that
-                                                  first beat, so one for that symbol is late
-descriptor and flush in the same cycle            the descriptor is kept
-descriptor written to entry e and ENTRY e read    the read returns the entry before the write
-in the same cycle
-event and STATUS clearing write in one cycle      the bit stays set
-THRESHOLD write during a symbol                   applies from the next windowing step
-CELL or CONTROL write during a symbol             applies from the next first beat
-PROFILE read while windowing writes the macro     the read waits, and returns the last completed set
-last entry released and a descriptor in one       the descriptor waits one cycle (``desc_ready``
-cycle with the table full                         follows the table of the previous cycle)
-PROFILE read whose access reaches the core in     the read returns 0, because the register that
-the cycle where the first symbol after a core     records the first symbol's end is set at the
-reset ends                                        end of that cycle.  An access one cycle later
-                                                  returns the taps.  A SYMBOLS read with its
-                                                  access in that cycle already returns 1, since
-                                                  its value is taken a cycle later, so a PROFILE
-                                                  read that the host starts after reading
-                                                  SYMBOLS as 1 always returns taps
-PROFILE read waiting on windowing when a core     the reset cuts the read off.  The register port
-reset comes                                       keeps the request and repeats it when the core
-                                                  leaves reset (section Resets), and the repeated
-                                                  read returns 0, since no symbol has ended since
-                                                  the reset
-================================================  ==================================================
++------------------------------------------------+----------------------------------------------------+
+| collision                                      | outcome                                            |
++================================================+====================================================+
+| descriptor and first beat in the same cycle    | the descriptor is judged against the key of that   |
+|                                                | first beat, so one for that symbol is late         |
++------------------------------------------------+----------------------------------------------------+
+| descriptor accepted in the cycle of a flush or | the descriptor is kept                             |
+| in the three cycles before it                  |                                                    |
++------------------------------------------------+----------------------------------------------------+
+| descriptor stored in the cycle where a flush   | it takes the lowest entry that was free before     |
+| or a symbol's end frees entries                | that cycle, so the entries need not follow the     |
+|                                                | order in which the descriptors were taken          |
++------------------------------------------------+----------------------------------------------------+
+| flush in the cycle of a first beat or in the   | the unbound entries with the symbol's key are      |
+| next cycle                                     | released, and the symbol gets none of them.  A     |
+|                                                | flush from the second cycle after the first beat   |
+|                                                | finds them bound and keeps them.  No entry is both |
+|                                                | bound and released                                 |
++------------------------------------------------+----------------------------------------------------+
+| descriptor written to entry e and ENTRY e read | the read returns the entry before the write        |
+| in the same cycle                              |                                                    |
++------------------------------------------------+----------------------------------------------------+
+| event and STATUS clearing write in one cycle   | the bit stays set                                  |
++------------------------------------------------+----------------------------------------------------+
+| THRESHOLD write during a symbol                | applies from the next windowing step               |
++------------------------------------------------+----------------------------------------------------+
+| CELL or CONTROL write during a symbol          | applies from the next first beat                   |
++------------------------------------------------+----------------------------------------------------+
+| PROFILE read while windowing writes the macro  | the read waits, and returns the last completed set |
++------------------------------------------------+----------------------------------------------------+
+| last entry released and a descriptor in one    | the descriptor waits one cycle (``desc_ready``     |
+| cycle with the table full                      | follows the table of the previous cycle)           |
++------------------------------------------------+----------------------------------------------------+
+| PROFILE read whose access reaches the core in  | the read returns 0, because the register that      |
+| the cycle where the first symbol after a core  | records the first symbol's end is set at the end   |
+| reset ends                                     | of that cycle.  An access one cycle later returns  |
+|                                                | the taps.  A SYMBOLS read with its access in that  |
+|                                                | cycle already returns 1, since its value is taken  |
+|                                                | a cycle later, so a PROFILE read that the host     |
+|                                                | starts after reading SYMBOLS as 1 always returns   |
+|                                                | taps                                               |
++------------------------------------------------+----------------------------------------------------+
+| PROFILE read waiting on windowing when a core  | the reset cuts the read off.  The register port    |
+| reset comes                                    | keeps the request and repeats it when the core     |
+|                                                | leaves reset (section Resets), and the repeated    |
+|                                                | read returns 0, since no symbol has ended since    |
+|                                                | the reset                                          |
++------------------------------------------------+----------------------------------------------------+
 
 Resets
 ------
@@ -209,7 +241,10 @@ assertion and its release are synchronized to its own clock.  The minimum
 length of ``rst_reg_n`` is 8 ``clk_reg`` cycles (32 ns), and that of
 ``rst_core_n`` is 40 ``clk_core`` cycles (36.2 ns, or 32.6 ns in the
 1,228.8 MHz grade), because the core reset must also outlast the register
-side's synchronizer when both start together.
+side's synchronizer when both start together.  At power-up both resets must
+be asserted, and ``rst_reg_n``, with ``clk_reg`` running, no later than
+``rst_core_n``.  After that, each reset may be asserted and released at any
+time.
 
 A port's ready, valid and acknowledge outputs fall at the fourth or fifth
 rising edge after the reset input falls, and the logic behind them is reset
@@ -218,27 +253,34 @@ completed.  After the input rises, the logic leaves reset at the third or
 fourth edge and the ports one edge later.  No output is unknown once the
 port reset has taken effect.
 
-========================================  ====================================================
-reset                                     outcome
-========================================  ====================================================
-``rst_core_n`` alone                      the user table, every register, both banks and
-                                          every pass are cleared.  The symbols in flight are
-                                          lost, and the egress stream restarts with a first
-                                          beat.  A register request that is still high is
-                                          served after the reset ends.
-``rst_core_n`` just after the core        the access was done and ``reg_ack`` completes the
-performed a write                         transfer, or the access is repeated after the
-                                          reset.  In both cases the register then holds its
-                                          reset value or the written value, so the host must
-                                          write its settings again after a core reset.
-``rst_reg_n`` alone                       ``reg_ack`` falls and the request is dropped.  A
-                                          write that the core has already seen is done,
-                                          otherwise it is not.  Processing, the streams and
-                                          the registers in ``clk_core`` are not affected.
-both together                             as a core reset, and the register request is
-                                          dropped
-========================================  ====================================================
++----------------------------------------+------------------------------------------------------+
+| reset                                  | outcome                                              |
++========================================+======================================================+
+| ``rst_core_n`` alone                   | the user table, every register, both banks and every |
+|                                        | pass are cleared.  The symbols in flight are lost,   |
+|                                        | and the egress stream restarts with a first beat.  A |
+|                                        | register request that is still high is served after  |
+|                                        | the reset ends.                                      |
++----------------------------------------+------------------------------------------------------+
+| ``rst_core_n`` just after the core     | the access was done and ``reg_ack`` completes the    |
+| performed a write                      | transfer, or the access is repeated after the reset. |
+|                                        | In both cases the register then holds its reset      |
+|                                        | value or the written value, so the host must write   |
+|                                        | its settings again after a core reset.               |
++----------------------------------------+------------------------------------------------------+
+| ``rst_reg_n`` alone                    | ``reg_ack`` falls and the transfer is dropped.  A    |
+|                                        | write that the core has already seen is done,        |
+|                                        | otherwise it is not.  Processing, the streams and    |
+|                                        | the registers in ``clk_core`` are not affected.      |
++----------------------------------------+------------------------------------------------------+
+| both together                          | as a core reset, and the register transfer is        |
+|                                        | dropped                                              |
++----------------------------------------+------------------------------------------------------+
 
 After a register reset the port starts a new transfer only once the core has
 finished the handshake of the dropped one, which takes at most 6 ``clk_reg``
-cycles.  A ``reg_req`` raised earlier is held until then.
+cycles once the core has finished the dropped access.  A dropped PROFILE read
+can first wait for one windowing step.  A ``reg_req`` raised earlier is held
+until then.  A ``reg_req`` that stays high through a register reset starts a
+new transfer once the port opens, so a write that the core had already done
+is done again.

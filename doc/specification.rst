@@ -38,10 +38,11 @@ Each antenna is processed in three steps.
    h(u,t) b(u,t,m) over every tap of every user that occupies k, and the
    cleaned value y[k] - r[k] is sent on the egress stream.
 
-A subcarrier that no active user occupies is passed through unchanged, and
-takes one cycle in each pass.  A subcarrier that at least one user occupies
-takes exactly ceil(64 / LANES) cycles in each pass, whatever the number of
-users and taps.
+A subcarrier that no active user occupies is passed through unchanged.  It
+takes one cycle in the estimation pass, and a run of them takes 17 cycles for
+every 16 in the reconstruction pass, because the egress credits cover 16 REs.
+A subcarrier that at least one user occupies takes exactly ceil(64 / LANES)
+cycles in each pass, whatever the number of users and taps.
 
 Reference-signal sequences
 --------------------------
@@ -223,19 +224,27 @@ are made in the order invalid, late, toomany.  The sender must give
 A symbol is named by its key 2 ns + kind, 0 to 39, so that the DMRS of a slot
 comes before its SRS.  The set of users of a symbol closes when the symbol's
 first beat (``in_first``) is accepted.  At that beat the valid entries with
-the symbol's key are bound to the symbol, in ascending entry order, as user
-slots 0 upwards.  A descriptor is judged against the key of the last symbol
-whose first beat was accepted.  When (key - last key) mod 40 lies in 1 to 20
-it is for a future symbol and is written into the lowest free entry.
-Otherwise it is late, and it is accepted, discarded and sets STATUS.late.
-Until the first symbol after a reset every descriptor counts as future.  A
-descriptor that would be the ninth unbound entry with one key is discarded
-and sets STATUS.toomany.  A symbol with no entries passes through unchanged.
+the symbol's key that are not bound are bound to the symbol, in ascending
+entry order, as user slots 0 upwards.  A descriptor is judged against the
+key of the last symbol whose first beat was accepted.  When (key - last key)
+mod 40 lies in 1 to 20 it is for a future symbol and is written into the
+lowest free entry.  Otherwise it is late, and it is accepted, discarded and
+sets STATUS.late.  Until the first symbol after a reset every descriptor
+counts as future.  A descriptor that would be the ninth unbound entry with
+one key is discarded and sets STATUS.toomany.  A symbol with no entries
+passes through unchanged.
+
+A descriptor stored in the cycle in which a flush or a symbol's end frees
+entries takes the lowest entry that was free before that cycle.  An entry
+whose symbol does not arrive stays in the table until a flush and binds to
+the next symbol with its key, so the controller flushes the descriptors of a
+symbol that it knows was skipped.
 
 Entries bound to a symbol are released in the cycle after the symbol's last
-cleaned RE leaves the tap array.  ``desc_ready`` is low while all 16 entries
-are in use.  At the limiting turnaround 8 entries are in processing and 8 in
-setup.
+cleaned RE leaves the tap array.  ``desc_ready`` is low while the entries in
+use and the descriptors still being judged would fill all 16 entries (the
+interface document, section Descriptor stream).  At the limiting turnaround
+8 entries are in processing and 8 in setup.
 
 Throughput and turnaround
 -------------------------
@@ -341,8 +350,8 @@ a read, so a word is read once for each of its REs.  With the gated clock the
 read data stays at the macro's output until the macro's next access; the
 column still takes it only in the cycle after the read, through the
 ``selected`` flag that the read itself sets.  In a pass the lanes need one RE
-every ceil(64 / LANES) cycles, and a pass-through subcarrier one a cycle,
-which is within the rate of one access a cycle.
+every ceil(64 / LANES) cycles, and a pass-through subcarrier at most one a
+cycle, which is within the rate of one access a cycle.
 
 Register reads
 ~~~~~~~~~~~~~~
@@ -485,7 +494,9 @@ request flop is on ``clk_reg``.  When both resets start together, as at
 power-up, that flop is cleared only after the register side's synchronizer,
 up to 5 ``clk_reg`` edges.  The core reset therefore lasts at least 40
 ``clk_core`` cycles, so that the core never leaves reset while an unreset
-request can still reach it.
+request can still reach it.  This covers a register reset that starts no
+later than the core reset, which is the rule at power-up (the interface
+document, section Resets).
 
 A core reset alone clears the user table, the registers, both banks' state
 and every pass in flight.  The symbol being received or sent is abandoned,
